@@ -68,7 +68,12 @@
       "+test=backtoback +reset=config",
       "+test=stalls_s8 +seed=2",
       "+test=straddle",
-      "+test=reset_core +reset=first"
+      "+test=reset_core +reset=first",
+      "+test=reset_wide +reset=core +cut_beat=50 +stall=1500",
+      "+test=reset_resize +reset=core +cut_beat=50 +stall=1500",
+      "+test=tag_wrap +reset=shadow",
+      "+test=rounding",
+      "+test=status_clear"
     ]
   },
   "spec": "doc/plan.rst",

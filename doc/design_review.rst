@@ -5,8 +5,8 @@ The plan was reviewed by reading, against the requirements alone, before any des
 work. The reviewers had no part in the plan. They looked for three kinds of failure
 (ordinary operation, limits with errors and mode changes, and budgets), worked each
 case through the plan step by step, and kept only faults they could show. The plan
-was then fixed. Bench runs are named by their plusargs, and flow runs by the check
-that covers the finding.
+was then fixed. O6, O7 and L7 come from a second review of the plan. Bench runs are
+named by their plusargs, and flow runs by the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,22 @@ that covers the finding.
      - Shadow configuration registers take effect when the last sample has left
        the packer.
      - ``+test=backtoback``
+   * - O6
+     - Grid points 1/16 pixel apart meet halfway at S = 8, and the half decides
+       whether line 4 reads row 3 or row 4. An offline schedule that rounded the
+       other way could retire row 3 while it was still read.
+     - moderate
+     - The offline tool finds tap rows with the specification's coordinate rule,
+       halves rounded up. The filter text also states that v_m is not clamped to
+       8 bits.
+     - ``+test=rounding``, model test of the schedule
+   * - O7
+     - A one-cycle ``irq`` had no stated way to be sampled, and nothing said how
+       a status flag of one frame was cleared before the next.
+     - moderate
+     - ``irq`` and ``status`` are captured on ``clk``, pulses are at least W x H
+       cycles apart, and bits 4:0 and 15:8 are replaced at every ``irq``.
+     - ``+test=status_clear``, irq checks in every run
    * - L1
      - After a reset of one domain alone the two input streams could stay one
        frame apart, so every later frame used another camera's mesh.
@@ -99,6 +115,14 @@ that covers the finding.
        dropped by the resynchronization rules, and the acceptance is stated in
        the interface specification.
      - ``+test=reset_core``, ``+test=reset_core +reset=first``
+   * - L7
+     - A core reset with tag 255 in the shadow registers left the pixel side at
+       tag 0 and the mesh head at 255. Only the modulo rule drops the mesh, and
+       the plan never said that tags run consecutively.
+     - moderate
+     - Tags increase by one per frame modulo 256 on both streams, and the rule
+       holds while the heads are fewer than 128 frames apart.
+     - ``+test=tag_wrap +reset=shadow``
    * - B1
      - Double-width clock trunks are illegal on M6 and M7, and a 0.16 um wire
        does not fit between reserved M7 tracks.

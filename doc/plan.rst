@@ -75,8 +75,12 @@ What a reset of one domain does:
   mesh beats up to the next beat with ``mesh_in_tuser`` set. The output side keeps
   ``pix_out_tvalid`` asserted on a beat until its handshake. It sends the beats
   already in its FIFO and, if the reset cut a line, completes that line with beats
-  of the border value, the last of them with ``pix_out_tlast``. The abort is
-  reported in ``status`` with the next ``irq``.
+  of the border value, the last of them with ``pix_out_tlast``. The count of free
+  output FIFO entries, the position in the line and the cut frame's W and border
+  value are reset only by ``noc_rst_n``, like the FIFO. The closing beats
+  therefore use the cut frame's W and border value even when the next frame has
+  other values, and later back-pressure loses no beat. The abort is reported in
+  ``status`` with the next ``irq``.
 
 Stream formats
 --------------
@@ -163,6 +167,11 @@ of Adaptive Memory Architecture for Real-Time Image Warping (section III.D) in
 absolute form. It is prepared offline together with the mesh. The fields of the last
 grid row and of lines at H and beyond are ignored.
 
+The offline tool must find the tap rows of each output line with the rule of section
+Coordinates, its rounding included. Where the tool's rounding puts a row one line
+higher than the engine's, the schedule can retire a row that the engine still
+reads. Those taps then take the border value and set the underflow flag.
+
 Pixel output
 ~~~~~~~~~~~~
 
@@ -179,6 +188,14 @@ both carry the same tag. If the tags differ, the stream whose tag is behind is
 dropped up to its next frame start. The pixel tag is behind when
 (mesh tag - pixel tag) mod 256 is 1 to 127, and otherwise the mesh tag is behind.
 Each drop is reported in ``status``.
+
+Tags are consecutive on both streams, one more per frame modulo 256, so the frame
+after tag 255 has tag 0. The rule above finds the side that is behind while the two
+heads are fewer than 128 frames apart, which covers any loss from a reset. A
+master that skips a tag has lost that frame, and the other stream's frame with
+that tag is dropped. At 128 or more frames apart the rule can pick the stream that
+is ahead. That stream is then dropped until its tag comes round, and each later
+frame is paired with the other stream's frame 256 frames away.
 
 The configuration is parsed into shadow registers as soon as the packet arrives. It
 is copied into the active registers, and the frame starts, when the last sample of
@@ -258,7 +275,8 @@ Then horizontal:
   out = clamp((hsum + 128) >> 8, 0, 255), arithmetic shift
 
 Samples p are unsigned 8-bit. vsum fits 21 signed bits, v_m fits 13 and hsum fits
-26, so no intermediate value is ever clipped.
+26, so no intermediate value is ever clipped. In particular v_m is not clamped to
+8 bits, and each horizontal multiply takes the 13-bit signed v_m.
 
 Status and interrupt
 --------------------
@@ -293,7 +311,20 @@ Bits 2 to 4 report the events between the start of the previous frame and the st
 of this one. A drop or an abort always comes before the start of the frame that
 follows it, so each event is reported with exactly one ``irq`` whatever the timing
 of the two streams.
-A core reset clears ``status``.
+
+No flag needs to be cleared. At every ``irq``, bits 4:0 and 15:8 are replaced by
+the values of the frame that completed, so a flag is never carried into the status
+of a later frame. A core reset clears ``status``.
+
+``irq`` and ``status`` come from registers on ``clk`` and are timed against
+``clk`` with the 0.55 ns output budget of the interface specification (section
+Port timing), so the controller must capture them with a register on ``clk``. A
+controller on another clock captures the pulse on ``clk`` first, for example in a
+toggle register, and crosses into its own clock from there. ``irq`` needs no
+acknowledge. Consecutive pulses are at least W x H ``clk`` cycles apart, with W and
+H of the later frame, because the engine writes at most one sample a cycle into the
+output FIFO. The controller therefore has at least 1,024 cycles to read ``status``
+after an ``irq``.
 
 Floorplan
 ---------
@@ -509,7 +540,8 @@ Bank read and gather
 A bank read is captured in the channel registers of its slice. The macro's clock to
 output is 218 ps in its model, so the read takes about 0.24 ns with the wire. G1 is
 a 32:1 select of 8 bits per tap and is budgeted under 0.6 ns. The filter has four
-stages with one 8 x 10 multiply and its adder tree in each. The neighbourhood is
+stages. The vertical products are 8 x 10 and the horizontal products 13 x 10, since
+they take the unclamped v_m, and each is followed by its adder tree. The neighbourhood is
 registered at e2, three cycles inside the 5-cycle limit.
 
 Hold at the macro inputs

@@ -1,6 +1,6 @@
 import sys
 
-from schedule import line_postponing_schedule
+from schedule import line_postponing_schedule, lowest_rows
 from twite_ldc_model import (
     Config,
     Mesh,
@@ -53,6 +53,21 @@ def test_coordinate_from_mesh():
     assert source_coordinate(mesh, 8, 0) == (129, 0)
 
 
+def test_halfway_at_spacing_8():
+    mesh = flat_mesh(64, 16, 3)
+    mesh.points[0][1] = (1, -1)
+    assert source_coordinate(mesh, 4, 0) == (65, 0)
+    mesh.points[0][1] = (-1, 1)
+    assert source_coordinate(mesh, 4, 0) == (64, 1)
+
+    # dx 15 and 16 meet at 15.5, which rounds up to the next integer position
+    mesh = flat_mesh(64, 16, 3, dx=15)
+    for row in mesh.points:
+        row[1] = (16, 0)
+    assert split_coordinate(*source_coordinate(mesh, 4, 0)) == (5, 0, 0, 0)
+    assert split_coordinate(*source_coordinate(mesh, 3, 0)) == (3, 0, 15, 0)
+
+
 def test_negative_displacement():
     mesh = flat_mesh(64, 16, 3, dx=-24, dy=-40)
     sx, sy = source_coordinate(mesh, 0, 0)
@@ -74,6 +89,31 @@ def test_clamp_and_rounding():
     three = [[3] * 4 for _ in range(4)]
     assert filter_sample(three, 0, 0, [[0, 128, 0, 0]] * 16, IDENTITY_V4) == 2
     assert filter_sample(three, 0, 0, [[0, 128, 0, 0]] * 16, [[0, -128, 0, 0]] * 16) == 0
+
+
+def test_no_clamp_between_passes():
+    sharpen = [[-16, 144, 144, -16]] * 16
+
+    # Four vertical taps: sums -20, 100, 100, -20, then (320 + 28800 + 320 + 128) >> 8
+    four = [[160, 100, 100, 160], [0, 100, 100, 0], [0, 100, 100, 0], [160, 100, 100, 160]]
+    assert filter_sample(four, 0, 0, sharpen, sharpen) == 115
+
+    # The same sums from two vertical taps, -32 and 288
+    two = [[-32, 288]] * 16
+    assert filter_sample([[160, 100, 100, 160], [0, 100, 100, 0]], 0, 0, sharpen, two) == 115
+
+    # (255 x 288 + 128) >> 8 = 287 above 255, then (-9184 + 28800 + 128) >> 8
+    assert filter_sample([[0, 100, 100, 0], [255, 100, 100, 255]], 0, 0, sharpen, two) == 77
+
+
+def test_vertical_rounding_is_arithmetic():
+    # v_m passes through a coefficient of -1.0, so out = -v_m for v_m <= 0
+    negate = [[0, 0, -256, 0]] * 16
+    two = [[-32, 288]] * 16
+    assert filter_sample([[4] * 4, [0] * 4], 0, 0, negate, two) == 0
+    assert filter_sample([[5] * 4, [0] * 4], 0, 0, negate, two) == 1
+    assert filter_sample([[12] * 4, [0] * 4], 0, 0, negate, two) == 1
+    assert filter_sample([[13] * 4, [0] * 4], 0, 0, negate, two) == 2
 
 
 def test_coefficient_sign_uses_ten_bits():
@@ -172,6 +212,25 @@ def test_line_postponing_schedule():
     assert line_postponing_schedule(jump, 0, 4)[:5] == [3, 3, 3, 3, 1]
 
 
+def test_schedule_rounds_like_the_engine():
+    # dy is -1 on even grid rows and 0 on odd ones. At fy = 4 the offset is -1/32 pixel, which
+    # rounds up to 0, so line 4 needs row 4 and not row 3, and the schedule retires row 3 there.
+    mesh = flat_mesh(64, 16, 3)
+    for j, row in enumerate(mesh.points):
+        for i in range(len(row)):
+            row[i] = (0, -1 if j % 2 == 0 else 0)
+    assert source_coordinate(mesh, 0, 4) == (0, 64)
+    assert source_coordinate(mesh, 0, 3) == (0, 47)
+    assert lowest_rows(mesh, 2) == [0, 0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 12, 13, 14]
+    assert line_postponing_schedule(mesh, 0, 2) == [0, 0, 1, 1, 2] + [1] * 8 + [0, 1, 1]
+
+    mesh.advance = line_postponing_schedule(mesh, 0, 2)
+    image = ramp_image(64, 16)
+    config = small_config(vcoef=[[128, 128]] * 16)
+    result = render_frame(config, mesh, image)
+    assert not (result.underflow or result.overflow)
+
+
 # FRAME SEQUENCING
 
 def test_tag_order():
@@ -190,6 +249,19 @@ def test_drops_are_reported_on_next_frame():
     assert [o.completes for o in outcomes] == [False, True, True]
     assert [o.status for o in outcomes] == [0, 0x0608, 0x0910]
     assert [o.mesh_index for o in outcomes] == [0, 0, 2]
+
+
+def test_tags_across_the_wrap():
+    assert not pixel_behind(0x00, 0xff)
+    assert pixel_behind(0xfe, 0x7d)
+    assert not pixel_behind(0xfe, 0x7e)
+    image = ramp_image(64, 16)
+    pixels = [(small_config(tag=tag), image) for tag in (0x00, 0x01)]
+    meshes = [flat_mesh(64, 16, 3, tag=tag) for tag in (0xff, 0x00, 0x01)]
+    outcomes = run_streams(pixels, meshes)
+    assert [o.completes for o in outcomes] == [True, True]
+    assert [o.status for o in outcomes] == [0x0010, 0x0100]
+    assert [o.mesh_index for o in outcomes] == [1, 2]
 
 
 def main():

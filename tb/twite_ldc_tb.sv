@@ -23,6 +23,7 @@ module twite_ldc_tb;
   localparam CORE_FIRST = 2;
   localparam NOC_CUT = 3;
   localparam CONFIG_CUT = 4;
+  localparam SHADOW_CUT = 5;
 
   // DESIGN
   reg          clk;
@@ -148,6 +149,14 @@ module twite_ldc_tb;
   integer cut_line_beats;
   reg [7:0] cut_border;
   integer resume_frame;
+  integer cut_beat;
+  integer cut_kept;
+  reg     cut_logged;
+  integer stall_cycles;
+  integer stall_left;
+  integer stall_from;
+  integer stall_frame;
+  integer stall_count;
   reg     noc_release_check;
   longint out_first_cycle;
   longint out_last_cycle;
@@ -159,6 +168,7 @@ module twite_ldc_tb;
   reg [15:0] exp_irq_status [0:IRQ_DEPTH-1];
   integer exp_irq_count;
   integer irq_count;
+  longint irq_cycle;
   reg     irq_last;
   reg [15:0] status_ref;
   reg [3:0] busy_history;
@@ -219,6 +229,16 @@ module twite_ldc_tb;
 
   function automatic integer frame_width(input integer f);
     frame_width = integer'(pix_in_beats[frame_pix_start(f)][26:16]);
+  endfunction
+
+  function automatic integer frame_height(input integer f);
+    frame_height = integer'(pix_in_beats[frame_pix_start(f)][42:32]);
+  endfunction
+
+  function automatic integer packet_beats(input integer f);
+    packet_beats = 0;
+    while (frame_pix_start(f) + packet_beats < pix_count && pix_in_beats[frame_pix_start(f) + packet_beats][130])
+      packet_beats = packet_beats + 1;
   endfunction
 
   function automatic reg [7:0] frame_border(input integer f);
@@ -366,6 +386,8 @@ module twite_ldc_tb;
       scenario = CONFIG_CUT;
     else if (reset_name == "first")
       scenario = CORE_FIRST;
+    else if (reset_name == "shadow")
+      scenario = SHADOW_CUT;
     else if (reset_name == "core" || (reset_name == "" && test_name == "reset_core"))
       scenario = CORE_CUT;
     else if (reset_name == "noc" || (reset_name == "" && test_name == "reset_noc"))
@@ -407,9 +429,10 @@ module twite_ldc_tb;
       end
     end else begin
       cut_frame = 0;
-      if (!frame_completes(0) || frame_count < ((scenario == CONFIG_CUT) ? 3 : 2))
+      if (!frame_completes(0) || frame_count < ((scenario == CONFIG_CUT || scenario == SHADOW_CUT) ? 3 : 2))
         fail("the case does not fit the reset scenario: too few frames");
-      pixel_frame = (scenario == CONFIG_CUT) ? 2 : 1;
+      // The decoder has read the next frame's first beat before the reset in these two.
+      pixel_frame = (scenario == CONFIG_CUT || scenario == SHADOW_CUT) ? 2 : 1;
       pair_after_reset(pixel_frame, frame_mesh_start(1), resume_frame, flags);
       if (scenario != NOC_CUT)
         flags = flags | 16'h0004;
@@ -421,12 +444,15 @@ module twite_ldc_tb;
       cut_end = frame_out_end(0);
       cut_line_beats = frame_width(0) / 16;
       cut_border = frame_border(0);
-      if (scenario == CORE_CUT) begin
+      if (scenario == CORE_CUT || scenario == SHADOW_CUT) begin
         pix_limit = frame_pix_start(1);
         mesh_limit = frame_mesh_start(1);
       end else if (scenario == CONFIG_CUT)
         pix_limit = frame_pix_start(1) + 4;
+      if (scenario == SHADOW_CUT)
+        pix_limit = pix_limit + packet_beats(1);
     end
+    stall_from = (resume_frame < 0) ? 0 : resume_frame;
 
     cycle_cap = 64'd8 * out_count * 16 + 64'd20 * pix_count + 64'd60000;
   endtask
@@ -483,7 +509,13 @@ module twite_ldc_tb;
         if (sample !== cut_border)
           fail($sformatf("pix_out %s of the cut frame, sample %0d: got %0d, model %0d, border %0d",
                          beat_place(out_index), n, sample, model[8*n +: 8], cut_border));
+        if (out_index < cut_kept)
+          fail($sformatf("pix_out %s of the cut frame, sample %0d: border %0d in a beat that was in the output FIFO at the reset, model %0d",
+                         beat_place(out_index), n, sample, model[8*n +: 8]));
         cut_border_seen = 1'b1;
+        if (!cut_logged)
+          $display("cut line: border from sample %0d of beat %0d of the line", n, column);
+        cut_logged = 1'b1;
       end else if (cut_border_seen && sample !== cut_border)
         fail($sformatf("pix_out %s of the cut frame, sample %0d: got %0d after the cut, not the border %0d",
                        beat_place(out_index), n, sample, cut_border));
@@ -577,6 +609,18 @@ module twite_ldc_tb;
     end
   end
 
+  // Once per frame, halfway through its output, the slave stops for stall_cycles.
+  task automatic start_stall;
+    integer f;
+    f = frame_of_beat(out_index);
+    if (f > stall_frame && f >= stall_from && out_index >= (frame_out_start(f) + frame_out_end(f)) / 2) begin
+      stall_frame = f;
+      stall_left = stall_cycles;
+      stall_count = stall_count + 1;
+      $display("pix_out_tready held low for %0d noc_clk cycles at %s", stall_cycles, beat_place(out_index));
+    end
+  endtask
+
   // NOC SIDE DRIVING
   always @(negedge noc_clk) begin
     if (pix_fire) begin
@@ -609,7 +653,13 @@ module twite_ldc_tb;
       end
     end
 
-    if (out_hold)
+    if (stall_cycles > 0 && stall_left == 0 && !cutting && !out_hold && out_index < out_count)
+      start_stall();
+
+    if (stall_left > 0) begin
+      stall_left = stall_left - 1;
+      pix_out_tready = 1'b0;
+    end else if (out_hold)
       pix_out_tready = 1'b0;
     else if (out_gap > 0) begin
       out_gap = out_gap - 1;
@@ -680,6 +730,13 @@ module twite_ldc_tb;
       return;
     end
     f = exp_irq_frame[irq_count];
+    if (irq_count > 0 && exp_irq_status[irq_count][4:0] == 5'd0 && status[4:0] != 5'd0)
+      fail($sformatf("irq of frame %0d: status bits 4:0 are %05b for a clean frame, after %05b at the previous irq",
+                     f, status[4:0], status_ref[4:0]));
+    if (irq_count > 0 && clk_cycle - irq_cycle < longint'(frame_width(f)) * frame_height(f))
+      fail($sformatf("irq of frame %0d only %0d clk cycles after the previous one, fewer than its %0d samples",
+                     f, clk_cycle - irq_cycle, frame_width(f) * frame_height(f)));
+    irq_cycle = clk_cycle;
     if ((status & STATUS_HELD) != (exp_irq_status[irq_count] & STATUS_HELD))
       fail($sformatf("irq of frame %0d: status %04h, expected %04h (bit 5 not compared)", f, status, exp_irq_status[irq_count]));
     if (busy_history == 4'd0)
@@ -733,11 +790,17 @@ module twite_ldc_tb;
     cutting = 1'b0;
     cut_border_seen = 1'b0;
     noc_release_check = 1'b0;
+    cut_kept = 0;
+    cut_logged = 1'b0;
+    stall_left = 0;
+    stall_frame = -1;
+    stall_count = 0;
     out_first_cycle = 0;
     out_last_cycle = 0;
     line_pace_check = 1'b0;
     line_end_cycle = 0;
     irq_count = 0;
+    irq_cycle = 0;
     irq_last = 1'b0;
     status_ref = 16'd0;
     busy_history = 4'd0;
@@ -758,6 +821,10 @@ module twite_ldc_tb;
       seed = 1;
     if (!$value$plusargs("reset=%s", reset_name))
       reset_name = "";
+    if (!$value$plusargs("cut_beat=%d", cut_beat))
+      cut_beat = 0;
+    if (!$value$plusargs("stall=%d", stall_cycles))
+      stall_cycles = 0;
     run_name = (reset_name == "") ? test_name : {test_name, "+reset=", reset_name};
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0)
@@ -781,15 +848,26 @@ module twite_ldc_tb;
     streams_on = 1'b1;
 
     case (scenario)
-      CORE_CUT: begin
-        // Hold the output while its first frame is partly out, then reset the core alone.
-        target = cut_start + (cut_end - cut_start) / 3 + 3;
+      CORE_CUT, SHADOW_CUT: begin
+        // Hold the output while its first frame is partly out, then reset the core alone. With
+        // cut_beat the slave stops OUT_FIFO_BEATS short of that beat of a line a third of the way in.
+        if (cut_beat > 0) begin
+          if (cut_beat <= OUT_FIFO_BEATS || cut_beat >= cut_line_beats)
+            fail($sformatf("+cut_beat=%0d does not fit a line of %0d beats", cut_beat, cut_line_beats));
+          target = cut_start + (cut_end - cut_start) / cut_line_beats / 3 * cut_line_beats + cut_beat - OUT_FIFO_BEATS;
+        end else
+          target = cut_start + (cut_end - cut_start) / 3 + 3;
         while (out_taken < target) @(negedge noc_clk);
         out_hold = 1'b1;
         pix_out_tready = 1'b0;
         repeat (300) @(negedge clk);
         if (pix_index != pix_limit || irq_count != 0)
           fail("the reset scenario was not reached: first frame input not complete or frame already done");
+        // Every tap row is resident by now, so the output FIFO has filled behind the slave.
+        if (!pix_out_tvalid)
+          fail("no beat offered after 300 clk cycles of back-pressure");
+        cut_kept = out_index + OUT_FIFO_BEATS;
+        $display("core reset with %s next on pix_out and the output FIFO full", beat_place(out_index));
         rst_n = 1'b0;
         cutting = 1'b1;
         // Offer the next frame only once the core is in reset, so no beat of it is read before.
@@ -871,6 +949,10 @@ module twite_ldc_tb;
     repeat (300) @(negedge clk);
     if (status[5])
       fail("status busy after the last frame");
+    if (irq_count != exp_irq_count)
+      fail($sformatf("%0d irqs for %0d completed frames", irq_count, exp_irq_count));
+    if (stall_cycles > 0 && stall_count != exp_irq_count)
+      fail($sformatf("the slave stalled in %0d frames, not in each of the %0d that completed", stall_count, exp_irq_count));
     finished = 1'b1;
     if (!failed) begin
       if (test_name == "workload") begin
