@@ -58,22 +58,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=borders",
-      "+test=backtoback",
-      "+test=first_line",
-      "+test=reset_core",
-      "+test=reset_noc",
-      "+test=tags",
-      "+test=backtoback +reset=config",
-      "+test=stalls_s8 +seed=2",
-      "+test=straddle",
-      "+test=reset_core +reset=first",
-      "+test=reset_wide +reset=core +cut_beat=50 +stall=1500",
-      "+test=reset_resize +reset=core +cut_beat=50 +stall=1500",
-      "+test=tag_wrap +reset=shadow",
-      "+test=rounding",
-      "+test=status_clear"
+      "+test=reset_wide:reset=core:cut_beat=50:stall=1500",
+      "+test=reset_resize:reset=core:cut_beat=50:stall=1500",
+      "+test=stalls_s8:seed=2,backpressure:seed=1",
+      "+test=backtoback,rounding,tags",
+      "+test=first_line,borders,straddle",
+      "+test=reset_core,reset_noc,reset_core:reset=first",
+      "+test=backtoback:reset=config,tag_wrap:reset=shadow,status_clear"
     ]
   },
   "spec": "doc/plan.rst",

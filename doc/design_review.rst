@@ -5,8 +5,8 @@ The plan was reviewed by reading, against the requirements alone, before any des
 work. The reviewers had no part in the plan. They looked for three kinds of failure
 (ordinary operation, limits with errors and mode changes, and budgets), worked each
 case through the plan step by step, and kept only faults they could show. The plan
-was then fixed. O6, O7 and L7 come from a second review of the plan. Bench runs are
-named by their plusargs, and flow runs by the check that covers the finding.
+was then fixed. O6, O7 and L7 come from a second review of the plan. Bench scenarios are
+named as in the bench run list, and flow runs by the check that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +25,14 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - serious
      - The configuration carries the first window line F, and the decoder drops
        lines below F and every line after the frame's last output line.
-     - ``+test=first_line``
+     - ``first_line``
    * - O2
      - A shift mesh with dx = +30.25 and dy = +2.0 at frame start filled word 0
        of rows 1 to 4 from the previous frame's data and then hit on it.
      - serious
      - Slices load only resident rows, and every slice tag is cleared at frame
        start.
-     - ``+test=straddle``, ``+test=backtoback``
+     - ``straddle``, ``backtoback``
    * - O3
      - Fill cycles, write steals and the 5-cycle retire stalled the engine while
        every source row was resident, against one sample per cycle.
@@ -40,13 +40,13 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - A two-word row cache per bank with prefetch, writes in idle bank cycles,
        and issue that goes on during a retire. The line-start gap is stated in
        the interface specification.
-     - ``+test=workload`` (``FIGURE output_samples_per_kcycle``)
+     - ``workload`` (``FIGURE output_samples_per_kcycle``)
    * - O4
      - A stall between a mesh macro read and its capture loaded X, because the
        macro model drives X after a cycle with ``ce_in`` low.
      - moderate
      - Every macro read is captured by a register that no stall holds.
-     - ``+test=stalls_s8 +seed=2``
+     - ``stalls_s8:seed=2``
    * - O5
      - The next frame's configuration could load while the last samples were
        between issue and the packer, giving them the next camera's border value
@@ -54,7 +54,7 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - moderate
      - Shadow configuration registers take effect when the last sample has left
        the packer.
-     - ``+test=backtoback``
+     - ``backtoback``
    * - O6
      - Grid points 1/16 pixel apart meet halfway at S = 8, and the half decides
        whether line 4 reads row 3 or row 4. An offline schedule that rounded the
@@ -63,28 +63,28 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - The offline tool finds tap rows with the specification's coordinate rule,
        halves rounded up. The filter text also states that v_m is not clamped to
        8 bits.
-     - ``+test=rounding``, model test of the schedule
+     - ``rounding``, model test of the schedule
    * - O7
      - A one-cycle ``irq`` had no stated way to be sampled, and nothing said how
        a status flag of one frame was cleared before the next.
      - moderate
      - ``irq`` and ``status`` are captured on ``clk``, pulses are at least W x H
        cycles apart, and bits 4:0 and 15:8 are replaced at every ``irq``.
-     - ``+test=status_clear``, irq checks in every run
+     - ``status_clear``, irq checks in every run
    * - L1
      - After a reset of one domain alone the two input streams could stay one
        frame apart, so every later frame used another camera's mesh.
      - serious
      - An 8-bit frame tag in the configuration and in a mesh header. A frame
        starts only when both tags match, and the side that is behind is dropped.
-     - ``+test=tags``, ``+test=reset_core``, ``+test=reset_noc``
+     - ``tags``, ``reset_core``, ``reset_noc``
    * - L2
      - After a reset inside a configuration packet the decoder could take a
        middle beat as the start of a packet.
      - serious
      - ``pix_in_tuser`` has two bits, bit 0 on the first beat of a frame and bit
        1 on every configuration beat.
-     - ``+test=backtoback +reset=config``
+     - ``backtoback:reset=config``
    * - L3
      - The issue register and mesh stages were clocked only on issue, so they
        could not take a synchronous reset, and ``pix_out_tvalid`` was X after
@@ -92,13 +92,13 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - serious
      - These stages advance when the next stage is empty or takes their sample,
        and every clock gate opens while its domain's reset is asserted.
-     - four-state reset simulation, ``+test=reset_core``
+     - four-state reset simulation, ``reset_core``
    * - L4
      - With H = 1080 and S = 16 the last output lines needed a grid row that
        was never sent, because the grid had H/S + 1 rows.
      - serious
      - The grid has ceil(W/S) + 1 points a row and ceil(H/S) + 1 rows.
-     - ``+test=backtoback``
+     - ``backtoback``
    * - L5
      - A core reset dropped ``pix_out_tvalid`` before its handshake and cut the
        output line short, which breaks AXI4-Stream and the DMA's line count.
@@ -106,7 +106,7 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - The FIFO pointers belong to ``noc_rst_n``. After a core reset the output
        closes the cut line with border beats and ``pix_out_tlast`` and flags the
        abort in status bit 2.
-     - ``+test=reset_core``
+     - ``reset_core``
    * - L6
      - The input ports kept taking beats for several NoC cycles after the core
        entered reset, while the plan promised ``tready`` low.
@@ -114,7 +114,7 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - The input FIFOs are not in reset during a core reset, their beats are
        dropped by the resynchronization rules, and the acceptance is stated in
        the interface specification.
-     - ``+test=reset_core``, ``+test=reset_core +reset=first``
+     - ``reset_core``, ``reset_core:reset=first``
    * - L7
      - A core reset with tag 255 in the shadow registers left the pixel side at
        tag 0 and the mesh head at 255. Only the modulo rule drops the mesh, and
@@ -122,7 +122,7 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - moderate
      - Tags increase by one per frame modulo 256 on both streams, and the rule
        holds while the heads are fewer than 128 frames apart.
-     - ``+test=tag_wrap +reset=shadow``
+     - ``tag_wrap:reset=shadow``
    * - B1
      - Double-width clock trunks are illegal on M6 and M7, and a 0.16 um wire
        does not fit between reserved M7 tracks.
@@ -157,7 +157,7 @@ named by their plusargs, and flow runs by the check that covers the finding.
      - The configuration switch at the end of a frame, found again as O5.
      - moderate
      - As O5.
-     - ``+test=backtoback``
+     - ``backtoback``
    * - Padding
      - Read literally, the padding rule selects no ASAP7 master, since
        AOI333xp33 has 10 signal pins in 11 sites.

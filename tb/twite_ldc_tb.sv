@@ -16,8 +16,9 @@ module twite_ldc_tb;
   localparam IN_FIFO_BEATS = 8;
   localparam [15:0] STATUS_HELD = 16'hFFDF;
   localparam LINE_LOSS_LIMIT = 8;    // clk cycles lost at a line start, as seen at pix_out
+  localparam longint START_PS = 400; // after the noc_clk edge at NOC_PHASE, before the first clk edge
 
-  // SCENARIOS
+  // RESET PLANS
   localparam PLAIN = 0;
   localparam CORE_CUT = 1;
   localparam CORE_FIRST = 2;
@@ -106,11 +107,14 @@ module twite_ldc_tb;
   integer frame_count;
 
   // RUN STATE
+  string  scenario_names [$];
+  integer scenario_index;
+  string  default_settings;
   string  test_name;
   string  reset_name;
   string  run_name;
   integer seed;
-  integer scenario;
+  integer reset_plan;
   reg     failed;
   reg     reset_done;
   reg     finished;
@@ -187,7 +191,11 @@ module twite_ldc_tb;
   task automatic fail(input string reason);
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s at %0t ps: %s", run_name, $time, reason);
+      if (scenario_names.size() > 1)
+        $display("BENCH FAIL %s (scenario %0d of %0d) at %0t ps: %s", run_name, scenario_index + 1,
+                 scenario_names.size(), $time, reason);
+      else
+        $display("BENCH FAIL %s at %0t ps: %s", run_name, $time, reason);
       $finish;
     end
   endtask
@@ -381,19 +389,19 @@ module twite_ldc_tb;
     integer pixel_frame;
     reg [15:0] flags;
 
-    scenario = PLAIN;
+    reset_plan = PLAIN;
     if (reset_name == "config")
-      scenario = CONFIG_CUT;
+      reset_plan = CONFIG_CUT;
     else if (reset_name == "first")
-      scenario = CORE_FIRST;
+      reset_plan = CORE_FIRST;
     else if (reset_name == "shadow")
-      scenario = SHADOW_CUT;
+      reset_plan = SHADOW_CUT;
     else if (reset_name == "core" || (reset_name == "" && test_name == "reset_core"))
-      scenario = CORE_CUT;
+      reset_plan = CORE_CUT;
     else if (reset_name == "noc" || (reset_name == "" && test_name == "reset_noc"))
-      scenario = NOC_CUT;
+      reset_plan = NOC_CUT;
     else if (reset_name != "")
-      fail($sformatf("unknown +reset=%s", reset_name));
+      fail($sformatf("unknown reset=%s", reset_name));
 
     in_gap_pct = 0;
     in_burst = 1;
@@ -411,7 +419,7 @@ module twite_ldc_tb;
       out_burst = 24;
     end
 
-    line_pace_check = test_name == "workload" && scenario == PLAIN;
+    line_pace_check = test_name == "workload" && reset_plan == PLAIN;
 
     pix_limit = pix_count;
     mesh_limit = mesh_count;
@@ -419,22 +427,22 @@ module twite_ldc_tb;
     cut_frame = -1;
     resume_frame = -1;
 
-    if (scenario == PLAIN || scenario == CORE_FIRST) begin
+    if (reset_plan == PLAIN || reset_plan == CORE_FIRST) begin
       for (f = 0; f < frame_count; f = f + 1)
         if (frame_completes(f))
           add_irq(f, frame_status(f));
-      if (scenario == CORE_FIRST) begin
+      if (reset_plan == CORE_FIRST) begin
         pix_limit = 0;
         mesh_limit = 0;
       end
     end else begin
       cut_frame = 0;
-      if (!frame_completes(0) || frame_count < ((scenario == CONFIG_CUT || scenario == SHADOW_CUT) ? 3 : 2))
+      if (!frame_completes(0) || frame_count < ((reset_plan == CONFIG_CUT || reset_plan == SHADOW_CUT) ? 3 : 2))
         fail("the case does not fit the reset scenario: too few frames");
       // The decoder has read the next frame's first beat before the reset in these two.
-      pixel_frame = (scenario == CONFIG_CUT || scenario == SHADOW_CUT) ? 2 : 1;
+      pixel_frame = (reset_plan == CONFIG_CUT || reset_plan == SHADOW_CUT) ? 2 : 1;
       pair_after_reset(pixel_frame, frame_mesh_start(1), resume_frame, flags);
-      if (scenario != NOC_CUT)
+      if (reset_plan != NOC_CUT)
         flags = flags | 16'h0004;
       add_irq(resume_frame, frame_status(resume_frame) | flags);
       for (f = resume_frame + 1; f < frame_count; f = f + 1)
@@ -444,12 +452,12 @@ module twite_ldc_tb;
       cut_end = frame_out_end(0);
       cut_line_beats = frame_width(0) / 16;
       cut_border = frame_border(0);
-      if (scenario == CORE_CUT || scenario == SHADOW_CUT) begin
+      if (reset_plan == CORE_CUT || reset_plan == SHADOW_CUT) begin
         pix_limit = frame_pix_start(1);
         mesh_limit = frame_mesh_start(1);
-      end else if (scenario == CONFIG_CUT)
+      end else if (reset_plan == CONFIG_CUT)
         pix_limit = frame_pix_start(1) + 4;
-      if (scenario == SHADOW_CUT)
+      if (reset_plan == SHADOW_CUT)
         pix_limit = pix_limit + packet_beats(1);
     end
     stall_from = (resume_frame < 0) ? 0 : resume_frame;
@@ -756,14 +764,11 @@ module twite_ldc_tb;
   integer mesh_mark;
   integer target;
 
-  initial begin
-    failed = 1'b0;
+  task automatic clear_run_state;
     reset_done = 1'b0;
     finished = 1'b0;
     streams_on = 1'b0;
     input_hold = 1'b0;
-    rst_n = 1'b0;
-    noc_rst_n = 1'b0;
     pix_in_tdata = '0;
     pix_in_tuser = 2'b00;
     pix_in_tlast = 1'b0;
@@ -804,40 +809,115 @@ module twite_ldc_tb;
     irq_last = 1'b0;
     status_ref = 16'd0;
     busy_history = 4'd0;
-    rst_low_edges = 0;
-    noc_low_edges = 0;
     reset_age = 0;
     clk_cycle = 0;
     cycle_cap = 64'd1000000;
     progress = 0;
     progress_seen = 0;
     idle_cycles = 0;
-    test_name = "";
-    reset_name = "";
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("reset=%s", reset_name))
-      reset_name = "";
-    if (!$value$plusargs("cut_beat=%d", cut_beat))
-      cut_beat = 0;
-    if (!$value$plusargs("stall=%d", stall_cycles))
-      stall_cycles = 0;
-    run_name = (reset_name == "") ? test_name : {test_name, "+reset=", reset_name};
+  // Both clocks return to their phase at time 0 once every lcm of their periods. A scenario
+  // starts at such a point, after the noc_clk edge at NOC_PHASE, so that it sees the same clock
+  // edges and draws the same random gaps and stalls as in a run of its own.
+  task automatic wait_for_start;
+    longint clk_ps;
+    longint noc_ps;
+    longint a;
+    longint b;
+    longint remainder;
+    longint repeat_ps;
+    longint now_ps;
+    longint start_ps;
+
+    clk_ps = longint'(clk_period * 1000.0);
+    noc_ps = longint'(NOC_PERIOD * 1000.0);
+    a = clk_ps;
+    b = noc_ps;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    repeat_ps = clk_ps / a * noc_ps;
+
+    now_ps = longint'($realtime * 1000.0);
+    start_ps = (now_ps + repeat_ps - START_PS - 1) / repeat_ps * repeat_ps + START_PS;
+    #((start_ps - now_ps) / 1000.0);
+  endtask
+
+  function automatic reg is_number(input string text);
+    integer i;
+    is_number = text.len() > 0;
+    for (i = 0; i < text.len(); i = i + 1)
+      if (text.getc(i) < "0" || text.getc(i) > "9")
+        is_number = 1'b0;
+  endfunction
+
+  task automatic apply_setting(input string setting);
+    integer equals;
+    string key;
+    string value;
+
+    equals = 0;
+    while (equals < setting.len() && setting.getc(equals) != "=")
+      equals = equals + 1;
+    key = setting.substr(0, equals - 1);
+    value = (equals < setting.len() - 1) ? setting.substr(equals + 1, setting.len() - 1) : "";
+
+    if (key == "reset")
+      reset_name = value;
+    else if (key != "seed" && key != "cut_beat" && key != "stall")
+      fail($sformatf("unknown setting %s", setting));
+    else if (!is_number(value))
+      fail($sformatf("setting %s is not a number", setting));
+    else if (key == "seed")
+      seed = value.atoi();
+    else if (key == "cut_beat")
+      cut_beat = value.atoi();
+    else
+      stall_cycles = value.atoi();
+  endtask
+
+  // Settings given as plusargs of their own come after the name, so the scenario's own ones win.
+  task automatic parse_scenario(input string entry);
+    integer colon;
+    integer start;
+    integer i;
+
+    colon = 0;
+    while (colon < entry.len() && entry.getc(colon) != ":")
+      colon = colon + 1;
+    test_name = entry.substr(0, colon - 1);
+    run_name = {test_name, default_settings, (colon < entry.len()) ? entry.substr(colon, entry.len() - 1) : ""};
+    if (test_name == "")
+      fail($sformatf("scenario \"%s\" has no case name", entry));
+
+    seed = 1;
+    reset_name = "";
+    cut_beat = 0;
+    stall_cycles = 0;
+    start = test_name.len() + 1;
+    for (i = start; i <= run_name.len(); i = i + 1)
+      if (i == run_name.len() || run_name.getc(i) == ":") begin
+        if (i > start)
+          apply_setting(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  task play_scenario(input string entry);
+    parse_scenario(entry);
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0)
       random_state = 32'h1;
-    if (test_name == "")
-      fail("no +test=NAME");
 
     read_case();
     plan_run();
-    $display("run %s: %0d pix_in, %0d mesh_in, %0d pix_out beats, %0d frames, %0d irqs expected, seed %0d",
+    $display("scenario %s: %0d pix_in, %0d mesh_in, %0d pix_out beats, %0d frames, %0d irqs expected, seed %0d",
              run_name, pix_count, mesh_count, out_count, frame_count, exp_irq_count, seed);
 
-    // power-up reset, 16 clk and 12 noc_clk cycles
+    // reset release, noc_rst_n first
     repeat (16) @(negedge clk);
     @(negedge noc_clk);
     noc_rst_n = 1'b1;
@@ -847,13 +927,13 @@ module twite_ldc_tb;
     repeat (4) @(negedge noc_clk);
     streams_on = 1'b1;
 
-    case (scenario)
+    case (reset_plan)
       CORE_CUT, SHADOW_CUT: begin
         // Hold the output while its first frame is partly out, then reset the core alone. With
         // cut_beat the slave stops OUT_FIFO_BEATS short of that beat of a line a third of the way in.
         if (cut_beat > 0) begin
           if (cut_beat <= OUT_FIFO_BEATS || cut_beat >= cut_line_beats)
-            fail($sformatf("+cut_beat=%0d does not fit a line of %0d beats", cut_beat, cut_line_beats));
+            fail($sformatf("cut_beat=%0d does not fit a line of %0d beats", cut_beat, cut_line_beats));
           target = cut_start + (cut_end - cut_start) / cut_line_beats / 3 * cut_line_beats + cut_beat - OUT_FIFO_BEATS;
         end else
           target = cut_start + (cut_end - cut_start) / 3 + 3;
@@ -954,17 +1034,64 @@ module twite_ldc_tb;
     if (stall_cycles > 0 && stall_count != exp_irq_count)
       fail($sformatf("the slave stalled in %0d frames, not in each of the %0d that completed", stall_count, exp_irq_count));
     finished = 1'b1;
-    if (!failed) begin
-      if (test_name == "workload") begin
-        if (out_last_cycle <= out_first_cycle)
-          fail("no cycles between the first and the last output beat");
-        $display("FIGURE output_samples_per_kcycle %0d", longint'(out_taken) * 16 * 1000 / (out_last_cycle - out_first_cycle));
-        $display("FIGURE cycles %0d", out_last_cycle - out_first_cycle);
-      end
-      $display("%0d output beats, %0d irqs, clk cycles from first to last beat %0d", out_taken, irq_count,
-               out_last_cycle - out_first_cycle);
-      $display("BENCH PASS");
+    if (!failed && test_name == "workload") begin
+      if (out_last_cycle <= out_first_cycle)
+        fail("no cycles between the first and the last output beat");
+      $display("FIGURE output_samples_per_kcycle %0d", longint'(out_taken) * 16 * 1000 / (out_last_cycle - out_first_cycle));
+      $display("FIGURE cycles %0d", out_last_cycle - out_first_cycle);
     end
+    if (!failed)
+      $display("scenario %s passed: %0d output beats, %0d irqs, clk cycles from first to last beat %0d", run_name,
+               out_taken, irq_count, out_last_cycle - out_first_cycle);
+  endtask
+
+  // Every scenario of the list starts from both resets, as at power-up.
+  initial begin
+    string list;
+    string setting;
+    integer start;
+    integer i;
+
+    failed = 1'b0;
+    run_name = "";
+    rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    rst_low_edges = 0;
+    noc_low_edges = 0;
+    clear_run_state();
+
+    if (!$value$plusargs("test=%s", list))
+      list = "";
+    default_settings = "";
+    if ($value$plusargs("reset=%s", setting))
+      default_settings = {default_settings, ":reset=", setting};
+    if ($value$plusargs("cut_beat=%s", setting))
+      default_settings = {default_settings, ":cut_beat=", setting};
+    if ($value$plusargs("stall=%s", setting))
+      default_settings = {default_settings, ":stall=", setting};
+    if ($value$plusargs("seed=%s", setting))
+      default_settings = {default_settings, ":seed=", setting};
+
+    start = 0;
+    for (i = 0; i <= list.len(); i = i + 1)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start)
+          scenario_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    if (scenario_names.size() == 0)
+      fail("no +test=NAME");
+
+    for (scenario_index = 0; scenario_index < scenario_names.size() && !failed; scenario_index = scenario_index + 1) begin
+      rst_n = 1'b0;
+      noc_rst_n = 1'b0;
+      wait_for_start();
+      clear_run_state();
+      play_scenario(scenario_names[scenario_index]);
+    end
+
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
