@@ -28,7 +28,7 @@ ci:
 	[ $$failed = 0 ]
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --early $(PLACED_ODB) --out build/signoff_early
@@ -36,7 +36,8 @@ ci-early:
 check-floorplan:
 	$(FLOORPLAN_CHECK)
 
-# The damaged copy swaps two pins, turns a west bank to R0 and frees one reserved M7 track.
+# The damaged copy swaps two pins, turns a west bank to R0, frees one reserved M7 track and
+# blocks a bank channel.
 # The check must reject it on each of those items.
 check-floorplan-bad:
 	mkdir -p build/check_floorplan
@@ -45,7 +46,7 @@ check-floorplan-bad:
 	if env PLACED_ODB=build/check_floorplan/damaged.odb FLOORPLAN_ODB=$(FLOORPLAN_ODB) PIN_ORDER=$(PIN_ORDER) \
 	  openroad -no_init -no_splash -exit tests/check_floorplan.tcl > build/check_floorplan/damaged.log 2>&1; then \
 	  echo "the floorplan check passed a damaged database"; exit 1; fi
-	for item in pin_order bank_pairs reserved_tracks; do \
+	for item in pin_order bank_pairs reserved_tracks channels_open; do \
 	  grep -q "^FAIL  $$item " build/check_floorplan/damaged.log || { echo "the check missed the damage to $$item"; exit 1; }; \
 	done
-	echo "the floorplan check rejected the damaged copy on pin_order, bank_pairs and reserved_tracks"
+	echo "the floorplan check rejected the damaged copy on pin_order, bank_pairs, reserved_tracks and channels_open"

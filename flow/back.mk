@@ -4,16 +4,21 @@ ROUTED_DB ?= $(FLOW_BUILD)/5_route.odb
 PADDING_LIST ?= $(FLOW_BUILD)/padding_masters.txt
 AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 
-.PHONY: cts route eco finish audit audit-defects
+.PHONY: cts grt route eco finish audit audit-defects
 
 cts: place
 	$(call stage,$(FLOW_BUILD)/4_cts.stamp, \
 	  $(FLOW_BUILD)/3_place.odb $(PADDING_LIST) $(COMMON) flow/cts.tcl,, \
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log)
 
-route: cts
+grt: cts
+	$(call stage,$(FLOW_BUILD)/5_1_grt.stamp, \
+	  $(FLOW_BUILD)/4_cts.odb $(PADDING_LIST) $(COMMON) flow/global_route.tcl flow/rule_padding.tcl,, \
+	  $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log)
+
+route: grt
 	$(call stage,$(FLOW_BUILD)/5_route.stamp, \
-	  $(FLOW_BUILD)/4_cts.odb $(COMMON) flow/route.tcl,, \
+	  $(FLOW_BUILD)/5_1_grt.odb $(PADDING_LIST) $(COMMON) flow/route.tcl flow/rule_padding.tcl,, \
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log)
 
 # Sign-off's parasitics are used when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.

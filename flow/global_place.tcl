@@ -19,7 +19,11 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # path of the block and take over the timing-driven net weights.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 source flow/rule_padding.tcl
-global_placement -timing_driven -density 0.6
+
+# The cells cover about a fifth of the core left by the macros. At a target density of 0.6 they
+# packed into the south band and the spine, where the first detailed route left most of its
+# markers on M2 and M3.
+global_placement -timing_driven -density 0.45
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

@@ -123,16 +123,12 @@ puts [format "floorplan: south band %.3f um, spine %.3f um, bank channels %.3f u
   [expr {double($row_n - $row_s - $bank_height) / $dbu}] \
   [expr {double([lindex $channels 0 2] - [lindex $channels 0 0]) / $dbu}]]
 
-# HALOS AND CHANNEL BLOCKAGES
-# The soft blockages keep general logic out of the bank channels during global
-# placement, and leave them to the cells that the placer is driven to put there.
+# HALOS
+# The bank channels stay open to placement. Soft blockages there kept the gather
+# slices out of their own channels and cost 17% of wire length at global route.
 set halo [um 1.08]
 foreach inst [concat $banks $mesh_macros] {
   odb::dbBox_create $inst $halo $halo $halo $halo
-}
-foreach box $channels {
-  set blockage [odb::dbBlockage_create $block {*}$box]
-  $blockage setSoft
 }
 
 save_stage 2_macros.odb

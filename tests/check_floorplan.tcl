@@ -251,8 +251,8 @@ foreach inst $mesh_macros {
 verdict mesh_band [expr {![llength $high_mesh] && [llength $mesh_macros] == 3}] \
   "mesh macros south of bank row S, [llength $high_mesh] above it $high_mesh"
 
-# Each channel must be covered by placement blockages, over at least 90% of its area.
-set uncovered {}
+# The channels hold the gather slices, so no placement blockage may cover more than 10% of one.
+set blocked {}
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   set covered 0.0
@@ -263,10 +263,10 @@ foreach channel $channels {
     if {$dx > 0 && $dy > 0} { set covered [expr {$covered + double($dx) * $dy}] }
   }
   set share [expr {$covered / (double($x1 - $x0) * ($y1 - $y0))}]
-  if {$share < 0.9} { lappend uncovered [format "x %.1f to %.1f um at %.0f%%" [um $x0] [um $x1] [expr {100 * $share}]] }
+  if {$share > 0.1} { lappend blocked [format "x %.1f to %.1f um at %.0f%%" [um $x0] [um $x1] [expr {100 * $share}]] }
 }
-verdict channel_blockages [expr {![llength $uncovered] && [llength $channels] == 4}] \
-  "[llength $channels] channels, [llength [$block getBlockages]] blockages, [llength $uncovered] channels open $uncovered"
+verdict channels_open [expr {![llength $blocked] && [llength $channels] == 4}] \
+  "[llength $channels] channels, [llength [$block getBlockages]] blockages, [llength $blocked] channels blocked $blocked"
 
 # SCAN CHAINS
 set flops {}

@@ -27,6 +27,18 @@ $bank setPlacementStatus PLACED
 $bank setOrient R0
 $bank setPlacementStatus FIRM
 
+# BLOCK THE EASTERNMOST CHANNEL
+set east_box [[lindex [lsort -integer -index 0 $banks] end 1] getBBox]
+set west_box {}
+foreach entry $banks {
+  set box [[lindex $entry 1] getBBox]
+  if {[$box xMax] <= [$east_box xMin] && [$box yMin] < [$east_box yMax] && [$box yMax] > [$east_box yMin]
+      && ($west_box eq {} || [$box xMax] > [$west_box xMax])} {
+    set west_box $box
+  }
+}
+odb::dbBlockage_create $block [$west_box xMax] [$east_box yMin] [$east_box xMin] [$east_box yMax]
+
 # FREE ONE RESERVED M7 TRACK
 set m7 [[ord::get_db_tech] findLayer M7]
 foreach obstruction [$block getObstructions] {
