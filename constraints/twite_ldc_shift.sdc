@@ -14,3 +14,9 @@ set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports noc_rst_n]
 
 source constraints/twite_ldc_common.sdc
+
+# OUTPUT FIFO PORTS
+# The output FIFO's read mux drives pix_out_tdata, tlast and tuser straight from the entries, a
+# crossing from clk bounded to 1.0 ns. The 2.5 ns output budget of this mode leaves that bound no
+# room, and the NoC samples nothing from these ports while the chains shift.
+set_false_path -from $output_entries -to [get_ports {pix_out_tdata* pix_out_tlast pix_out_tuser}]

@@ -2,10 +2,14 @@ include = "signoff/twite_ldc.limits.toml"
 design = "design.json"
 patience = 3
 
+# A trial build in another folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/results/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -29,6 +33,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["status[6]", "status[7]"]
+reason = "status bits 7:6 are specified as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_in_tlast"]
+reason = "the mesh loader counts beats from the header, so tlast is carried through the FIFO but never read, and synthesis removes it"
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
