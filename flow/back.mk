@@ -4,7 +4,7 @@ ROUTED_DB ?= $(FLOW_BUILD)/5_route.odb
 PADDING_LIST ?= $(FLOW_BUILD)/padding_masters.txt
 AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 
-.PHONY: cts grt route eco finish audit audit-defects
+.PHONY: cts grt route trunk eco finish audit audit-defects
 
 cts: place
 	$(call stage,$(FLOW_BUILD)/4_cts.stamp, \
@@ -20,6 +20,14 @@ route: grt
 	$(call stage,$(FLOW_BUILD)/5_route.stamp, \
 	  $(FLOW_BUILD)/5_1_grt.odb $(PADDING_LIST) $(COMMON) flow/route.tcl flow/rule_padding.tcl,, \
 	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log)
+
+# Each trunk net with lower-layer wire away from its pins is routed again, up to three rounds.
+# On the full design its first round rerouted 239 nets, rose from 0 to 915 markers and still
+# had 442 after its second pass when it was stopped, so the final views come from 5_route.odb.
+trunk: route
+	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \
+	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/trunk_repair.tcl flow/rule_padding.tcl,, \
+	  $(OPENROAD) flow/trunk_repair.tcl 2>&1 | tee $(LOG_DIR)/5_trunk.log)
 
 # Sign-off's parasitics are used when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.
 eco: route
