@@ -165,3 +165,32 @@ named as in the bench run list, and flow runs by the check that covers the findi
      - None needed. The script, the padding step and the audit still run, and
        the specification records the empty list.
      - routed audit and DRC
+
+Runs of the budget findings
+---------------------------
+
+The first full pass (run record ``07_first_signoff.rst``) gave these figures for
+the findings that a flow run covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Result
+   * - B1
+     - Routed audit and DRC of the final database
+     - Every M7 trunk segment lies on track index 2 and no block shape touches a
+       reserved track, but 1,548 trunk shapes lie below M6 away from their pins.
+       The DRC deck had not finished.
+   * - B2
+     - SS timing in sign-off
+     - Setup WNS +25.6 ps in func, with the issue stage inside the period.
+   * - B3
+     - FF hold and the cell count after hold repair
+     - Hold -2.3 ps at FF at one scan input. 61,979 cells, of which 10,264 are
+       hold buffers, 8,413 of them on scan inputs and 37 on macro pins.
+   * - B4
+     - Shift-mode hold at FF in sign-off
+     - -2.3 ps at the same scan input as in func. Sign-off times the 28,381
+       shift endpoints, gated flops included.

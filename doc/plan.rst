@@ -610,3 +610,13 @@ column is from the flow run recorded in the run table, at VERTICAL_TAPS = 2.
    * - Utilization at the floorplan
      - 46%
      - 45.69%, in steps of the 2.16 um core height grid
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``f32ece4``, the last change to ``rtl/``. The directed
+runs and the flow runs since then called for no RTL change. At the frozen RTL, 46%
+utilization gives a die of 292.032 x 244.080 um and a core of 287.712 x 239.760 um
+at (2.16, 2.16), which is 45.69% utilization in steps of the core height grid. A
+later RTL change needs a reason from a report, a review or a failing test, and is
+listed here with that reason.

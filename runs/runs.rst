@@ -128,3 +128,43 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 20,458 after the first pass
      - 10,192
      - ``04_global_route.rst``
+   * - open channels, density 0.6 (control)
+     - 2
+     - global route, stopped in hold repair
+     - -198.6
+     - -1,298
+     - -7.6 (FF -28.4)
+     - 0, after 37 trunk nets lost double spacing
+     - 
+     - 
+     - ``06_open_channels.rst``
+   * - open channels, density 0.45
+     - 2
+     - global route with repair
+     - +2.3
+     - 0
+     - +16.7 (FF +4.7)
+     - 0, after 25 trunk nets lost double spacing
+     - 
+     - 
+     - ``06_open_channels.rst``
+   * - detailed route of that run
+     - 2
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 15,606 after the first pass, 0 after the fifth
+     - 
+     - ``06_open_channels.rst``
+   * - first sign-off of that route
+     - 2
+     - final database, GDS, sign-off (stopped)
+     - +25.6 (sign-off)
+     - 0
+     - -2.3 at FF (sign-off)
+     - 
+     - 0 (router); deck not finished
+     - 
+     - ``07_first_signoff.rst``

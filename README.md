@@ -7,52 +7,67 @@ in three 256x32 macros gives each output sample a source coordinate with 1/16-pi
 polyphase filter (VERTICAL_TAPS = 2 rows by 4 columns, 16 phases) computes the sample. The block is one flat
 level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/interface.rst`.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-**The block is not signed off.** The RTL, the bench, synthesis, the floorplan, placement and the clock tree are
-done, and global routing converges, but detailed routing has not finished, so there is no routed database, no
-GDS and no whole `signoff run` yet. Every open item stands in `signoff/pending` with its cause.
+The picture is the routed and filled database of the first full pass (`build/flow_v1/6_final.odb`, drawn by
+`flow/image.tcl` at a width of 700 pixels).
+
+**The block is not signed off.** The first full pass reached a routed database with no router markers, a GDS, and
+a whole `signoff run` in both modes that was stopped after its timing, layout-versus-schematic, equivalence and
+power checks had passed or reported, because gate simulation and the kit's DRC deck each need hours more. Every
+open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
-Figures come from the RTL of commit `f32ece4` (unchanged since), the bench and vectors of commit `e664686` and the flow scripts of commit `f51eadc`; the run records are in `runs/`.
+Figures come from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
+commit `7311584`, and the flow of the commit that adds `runs/07_first_signoff.rst`, run in `build/flow_v1`. Sign-off
+figures are from that pass's whole run (`signoff run signoff/twite_ldc.toml -D flow=build/flow_v1`, out folder
+`build/signoff_v1`) on the routed database before the ECO. The run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 710 output samples per 1,000 cycles | 998 | bench `+test=workload` (signoff `bench`) |
-| Bench | every run passes | 12 of 12 | signoff `bench` |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | about 50,000 as placed | 47,863 at synthesis, 48,367 placed, 60,439 instances after the tree and hold repair | `runs/01_vertical_taps.rst`, `runs/03_clock_tree.rst` |
-| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | after the tree, flow estimate: setup WNS -0.7 ps at SS, +136 ps at FF | `runs/03_clock_tree.rst` (not sign-off) |
-| Hold | 8 ps uncertainty, also at FF | after the tree, flow estimate: -40 ps at SS, -62 ps at FF | `runs/03_clock_tree.rst` (open) |
-| Clock skew at `clk` registers | 80 ps | 199 ps at SS, 131 ps at FF | `runs/03_clock_tree.rst` (open) |
-| NoC clock `noc_clk` | 1.25 ns, asynchronous | skew 30 ps at SS | `runs/03_clock_tree.rst` |
-| Port budgets | 500 ps in, 450 ps out, 550 ps status | as specified in both modes; early run passes | signoff `--early` |
-| Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616 | `tests/check_floorplan.tcl` |
-| Outline | 1.2:1, 46% utilization at the floorplan | 45.7%, die 292.0 x 244.1 um | `tests/check_floorplan.tcl` |
+| Throughput | at least 710 output samples per 1,000 cycles | 998 | bench `workload` (signoff `bench`) |
+| Bench | every run passes | 8 of 8 runs, 17 scenarios | signoff `bench` |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff `coverage` (CI) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` (CI) |
+| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 61,979 routed with 10,264 hold buffers (taps and fill aside) | `runs/06_open_channels.rst` |
+| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +25.6 ps at SS, +97.2 ps at TT, +138.2 ps at FF | signoff `slack` |
+| Hold | 8 ps uncertainty, every corner | +4.5 ps at SS, +5.0 ps at TT, -2.3 ps at FF (one endpoint) | signoff `slack` (open, ECO) |
+| Shift mode | 100 MHz, hold at every corner | setup +389 ps at SS, hold as func (-2.3 ps at FF) | signoff `slack` (open, ECO) |
+| Clock skew at `clk` registers | 80 ps | 143.2 ps at SS, 117.5 ps at FF | `tests/check_targets.tcl` (open) |
+| NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/06_open_channels.rst` |
+| Port budgets | 500 ps in, 450 ps out, 550 ps status | met in func; in shift at 25% of the period, the output FIFO ports excepted | signoff `slack`, `sdc` |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | 20 pins up to 357 ps at SS; 82 clock pins over 60 ps at TT | signoff `electrical`, `clocks` (open, ECO) |
+| Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the placed database | `tests/check_targets.tcl`, `make scan-shift` |
+| Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um | `tests/check_floorplan.tcl` |
 | Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
-| SLVT cells | at most 35% | 6.1% placed | `runs/02_first_placement.rst` |
-| Static IR drop | 2.5% per rail | not measured: no routed layout | open |
-| Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | rules applied at build time (padding list computed empty); routed audit not yet run on this design | open |
+| SLVT cells | at most 35% | 5.2% routed | `tests/check_targets.tcl` |
+| Clock-gated flops | most flops behind a gate | 95.6% | `tests/check_targets.tcl` |
+| Routing | no open, short or rule break | router: 0 markers after five passes; LVS passes | `runs/06_open_channels.rst`, signoff `lvs` |
+| DRC | no class of error beyond a stock block's | not finished (12 of 150 windows) | signoff `drc` (open) |
+| Power and static IR drop | 2.5% per rail | power passes; IR drop not reported before the run was stopped | signoff `power` (IR open) |
+| Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass; 1,548 trunk shapes below M6 away from pins | `tests/audit_rules.tcl` (open) |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the design review table; the full RTL; the reference model and
-its vectors; the self-checking bench with coverage and mutants in CI; the four-state reset simulation
+Closed: the specification, the interface and the design review table; the RTL, frozen at `f32ece4`; the reference
+model and its vectors; the self-checking bench with coverage and mutants in CI; the four-state reset simulation
 (`make xprop`); the gate-level scan shift simulation on the placed database (`make scan-shift`); the own target
-checks (`tests/check_targets.tcl`); the constraints of both modes; the flow through placement with the floorplan, pins, power grid,
-scan and the three manufacturability rules as build-time scripts; the clock tree stage.
+checks; the constraints of both modes; the flow from synthesis through placement, the clock tree, global and
+detailed routing, an ECO stage, fill, the final views and the GDS; `make signoff`, which runs the flow, the sign-off
+command and the project's own checks.
 
 Open, in `signoff/pending` and `runs/`:
-- Routing. Global routing of the clock-tree database converges only after the router drops the trunk rule's
-  double spacing on 45 trunk nets, over 64 extra iterations (`runs/04_global_route.rst`), and setup at global
-  route is -574 ps before repair. Detailed routing has not finished.
-- The bank channels are empty, because the placer treated their soft blockages as hard. Placement without them
-  puts the slices in their channels and cuts wire length by 17% (`runs/05_channel_placement.rst`).
-- Clock skew (199 ps against 80 ps) and hold after the tree.
-- Everything after routing: GDS, DRC, LVS, IR drop, power, the routed audit, gate simulation, equivalence and
-  timing sign-off.
+- Hold at FF (-2.3 ps at one endpoint) and slew (20 pins at SS, one clock leaf at every corner) on the routed
+  database. The ECO stage (`flow/eco.tcl`) repairs them; its result is in `runs/07_first_signoff.rst`.
+- Clock skew (143 ps against 80 ps) and clock slew at 82 pins: the tree builder balances the gated branches
+  only coarsely and leaves long leaf wires.
+- The trunk rule: 1,548 shapes of trunk nets lie below M6 away from their pins, and 25 trunk nets lost the
+  double spacing at global route. Rerouting the stray trunks (`make trunk`) had not converged.
+- Gate simulation, DRC, IR drop, routing, macros and the RTL proof did not report before the whole run was
+  stopped. Gate simulation and DRC need hours at this size.
+- Hold repair added 10,264 buffers, 8,413 of them on scan inputs, because the chains are stitched by location
+  across gated branches of different latency.
 
 ## Building and testing
 
@@ -62,13 +77,16 @@ to `build/`. The test command, which CI runs from `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/twite_ldc.toml --only lock,design,bench,mutants`, the flow through placement
+It runs `signoff run signoff/twite_ldc.toml --only lock,design,bench,coverage,mutants`, the flow through placement
 (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check
 `tests/check_floorplan.tcl` on the placed database and on a damaged copy that it must reject. It ends with a
 line that counts the steps that passed and failed.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `audit`, `xprop`. A stage runs again
-when the content of its inputs changes.
+`make signoff` runs the flow to GDS, the whole `signoff run` in both modes, and the project's own checks: the
+four-state reset simulation, the scan shift simulation, the routed audit, the floorplan and target checks, each
+with its bad-input run that must fail. A whole run takes hours, mostly gate simulation and DRC. Other targets:
+`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `trunk`, `eco`, `finish`, `audit`, `xprop`. A stage
+runs again when the content of its inputs changes.
 
 | Folder | Contents |
 | --- | --- |
