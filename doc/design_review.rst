@@ -188,9 +188,10 @@ the findings that a flow run covers.
      - Setup WNS +25.6 ps in func, with the issue stage inside the period.
    * - B3
      - FF hold and the cell count after hold repair
-     - Hold -2.3 ps at FF at one scan input. 61,979 cells, of which 10,264 are
-       hold buffers, 8,413 of them on scan inputs and 37 on macro pins.
+     - Hold -2.3 ps at FF at one scan input, +3.6 ps after the ECO. 61,979
+       cells, of which 10,264 are hold buffers, 8,413 of them on scan inputs and
+       37 on macro pins.
    * - B4
      - Shift-mode hold at FF in sign-off
-     - -2.3 ps at the same scan input as in func. Sign-off times the 28,381
-       shift endpoints, gated flops included.
+     - -2.3 ps at the same scan input as in func, +3.6 ps after the ECO.
+       Sign-off times the 28,381 shift endpoints, gated flops included.

@@ -114,3 +114,55 @@ Detailed routing left lower-layer wire away from the pins on 239 trunk nets. A
 stage that destroys and reroutes them (``flow/trunk_repair.tcl``) rose from 0 to
 915 markers in its first pass and still had 442 after its second, when it was
 stopped, so the final views come from the database before it.
+
+ECO
+---
+
+``flow/eco.tcl`` ran on ``5_route.odb`` with sign-off's SPEF of each corner::
+
+  ECO: buffer on clock leaf clknet_4_9__leaf_u_input_decoder.g_entry\[1\].high_clk at 167.291 107.704 um, next to its 5 sinks
+  [INFO RSZ-0034] Found 23 slew violations.
+  [INFO RSZ-0039] Resized 21 instances.
+  [INFO RSZ-0038] Inserted 11 buffers in 19 nets.
+  [INFO RSZ-0046] Found 208 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 81 hold buffers.
+  ECO: wires of 246 nets removed for rerouting
+
+The detailed router went from 492 markers to 37, 18 and 0. The finished database
+(``build/flow_eco``) was judged with
+``--only slack,electrical,clocks,lvs,equiv,structure,placement,macros --out build/signoff_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup WNS func SS / TT / FF (ps)
+     - +25.6 / +97.2 / +138.2
+     - +25.6 / +97.2 / +138.2
+   * - Hold WNS SS / TT / FF (ps), both modes
+     - +4.5 / +5.0 / -2.3
+     - +4.6 / +5.2 / +3.6
+   * - Pins over 320 ps of slew at SS
+     - 20
+     - 2 (``u_line_window.s1_wdata[185]/SI`` 368 ps, ``wire18453/Y`` 366 ps)
+   * - Pins over 320 ps at TT and FF
+     - 4 (one clock leaf)
+     - 0
+   * - structure, placement, equiv, lvs, macros
+     - pass (macros not reported)
+     - pass
+   * - Standard cells, taps and fill aside
+     - 61,979
+     - 62,194
+   * - Trunk shapes below M6 away from their pins (audit)
+     - 1,548
+     - 1,560
+
+Slack now passes in both modes at every corner. The two slew pins left at SS sit
+on a net that the ECO's own buffering made (``wire18453``), so the next round needs
+a tighter slew margin there. The committed flow still finishes from
+``5_route.odb`` by default. The ECO reads sign-off's parasitics, so it runs after a
+first sign-off as ``make eco ECO_SPEF_SLOW=... ECO_SPEF_FAST=...`` and then
+``make finish ROUTED_DB=build/flow/5_eco.odb``.

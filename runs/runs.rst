@@ -168,3 +168,13 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 0 (router); deck not finished
      - 
      - ``07_first_signoff.rst``
+   * - ECO with sign-off's parasitics
+     - 2
+     - ECO, final database, partial sign-off
+     - +25.6 (sign-off)
+     - 0
+     - +3.6 at FF (sign-off)
+     - 
+     - 0 (router)
+     - 
+     - ``07_first_signoff.rst``

@@ -30,14 +30,14 @@ figures are from that pass's whole run (`signoff run signoff/twite_ldc.toml -D f
 | Bench | every run passes | 8 of 8 runs, 17 scenarios | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff `coverage` (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` (CI) |
-| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 61,979 routed with 10,264 hold buffers (taps and fill aside) | `runs/06_open_channels.rst` |
+| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 61,979 routed with 10,264 hold buffers, 62,194 after the ECO (taps and fill aside) | `runs/06_open_channels.rst`, `runs/07_first_signoff.rst` |
 | Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +25.6 ps at SS, +97.2 ps at TT, +138.2 ps at FF | signoff `slack` |
-| Hold | 8 ps uncertainty, every corner | +4.5 ps at SS, +5.0 ps at TT, -2.3 ps at FF (one endpoint) | signoff `slack` (open, ECO) |
-| Shift mode | 100 MHz, hold at every corner | setup +389 ps at SS, hold as func (-2.3 ps at FF) | signoff `slack` (open, ECO) |
+| Hold | 8 ps uncertainty, every corner | +4.5 ps at SS, +5.0 ps at TT, -2.3 ps at FF (one endpoint); after the ECO +4.6, +5.2 and +3.6 ps | signoff `slack` (`build/signoff_eco` after the ECO) |
+| Shift mode | 100 MHz, hold at every corner | setup +389 ps at SS, hold as func (after the ECO +3.6 ps at FF) | signoff `slack` |
 | Clock skew at `clk` registers | 80 ps | 143.2 ps at SS, 117.5 ps at FF | `tests/check_targets.tcl` (open) |
 | NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/06_open_channels.rst` |
 | Port budgets | 500 ps in, 450 ps out, 550 ps status | met in func; in shift at 25% of the period, the output FIFO ports excepted | signoff `slack`, `sdc` |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT | 20 pins up to 357 ps at SS; 82 clock pins over 60 ps at TT | signoff `electrical`, `clocks` (open, ECO) |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | 20 pins up to 357 ps at SS, 2 after the ECO (368 ps); 82 clock pins over 60 ps at TT | signoff `electrical`, `clocks` (open) |
 | Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the placed database | `tests/check_targets.tcl`, `make scan-shift` |
 | Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um | `tests/check_floorplan.tcl` |
 | Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
@@ -59,7 +59,9 @@ command and the project's own checks.
 
 Open, in `signoff/pending` and `runs/`:
 - Hold at FF (-2.3 ps at one endpoint) and slew (20 pins at SS, one clock leaf at every corner) on the routed
-  database. The ECO stage (`flow/eco.tcl`) repairs them; its result is in `runs/07_first_signoff.rst`.
+  database. The ECO stage (`flow/eco.tcl`, run with sign-off's parasitics) brings hold to +3.6 ps at FF and
+  leaves 2 slew pins at SS (`runs/07_first_signoff.rst`). `make signoff` still finishes from the database
+  before the ECO.
 - Clock skew (143 ps against 80 ps) and clock slew at 82 pins: the tree builder balances the gated branches
   only coarsely and leaves long leaf wires.
 - The trunk rule: 1,548 shapes of trunk nets lie below M6 away from their pins, and 25 trunk nets lost the
