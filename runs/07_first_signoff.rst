@@ -150,6 +150,9 @@ The detailed router went from 492 markers to 37, 18 and 0. The finished database
    * - Pins over 320 ps at TT and FF
      - 4 (one clock leaf)
      - 0
+   * - Clock pins over 60 ps of slew at TT
+     - 82, worst 333 ps
+     - 79, worst 278 ps (``u_row_select.nbr_frame_first``)
    * - structure, placement, equiv, lvs, macros
      - pass (macros not reported)
      - pass
@@ -160,7 +163,8 @@ The detailed router went from 492 markers to 37, 18 and 0. The finished database
      - 1,548
      - 1,560
 
-Slack now passes in both modes at every corner. The two slew pins left at SS sit
+Slack now passes in both modes at every corner, and sign-off gives the cell area
+as 10,082 um2 (``cell_area_um2``). The two slew pins left at SS sit
 on a net that the ECO's own buffering made (``wire18453``), so the next round needs
 a tighter slew margin there. The committed flow still finishes from
 ``5_route.odb`` by default. The ECO reads sign-off's parasitics, so it runs after a

@@ -37,7 +37,7 @@ figures are from that pass's whole run (`signoff run signoff/twite_ldc.toml -D f
 | Clock skew at `clk` registers | 80 ps | 143.2 ps at SS, 117.5 ps at FF | `tests/check_targets.tcl` (open) |
 | NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/06_open_channels.rst` |
 | Port budgets | 500 ps in, 450 ps out, 550 ps status | met in func; in shift at 25% of the period, the output FIFO ports excepted | signoff `slack`, `sdc` |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT | 20 pins up to 357 ps at SS, 2 after the ECO (368 ps); 82 clock pins over 60 ps at TT | signoff `electrical`, `clocks` (open) |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | 20 pins up to 357 ps at SS, 2 after the ECO (368 ps); 82 clock pins over 60 ps at TT, 79 after the ECO | signoff `electrical`, `clocks` (open) |
 | Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the placed database | `tests/check_targets.tcl`, `make scan-shift` |
 | Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um | `tests/check_floorplan.tcl` |
 | Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
