@@ -20,9 +20,11 @@ open item stands in `signoff/pending` with its figure and cause.
 ## Targets
 
 Figures come from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
-commit `7311584`, and the flow of the commit that adds `runs/07_first_signoff.rst`, run in `build/flow_v1`. Sign-off
-figures are from that pass's whole run (`signoff run signoff/twite_ldc.toml -D flow=build/flow_v1`, out folder
-`build/signoff_v1`) on the routed database before the ECO. The run records are in `runs/`.
+commit `7311584`, the flow scripts of commit `2c7d9ed` from synthesis to detailed routing and the ECO script of
+commit `852e9dc`, run in `build/flow_v1`. Sign-off figures are from that pass's whole run (`signoff run
+signoff/twite_ldc.toml -D flow=build/flow_v1`, out folder `build/signoff_v1`) on the routed database before the
+ECO, and from a partial run on the ECO's database (`build/signoff_eco`) where a row says so. The run records are
+in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
