@@ -51,7 +51,8 @@ audit: route
 	@tail -n 1 $(FLOW_BUILD)/audit_report.txt
 
 # Each defect goes into a scratch copy of the routed database, or a padding list of its own, and
-# the audit must then fail with exit status 1 and report the defect by name.
+# the audit must then fail with exit status 1 and report the defect by name. The report is read
+# whole, since grep -q would end the pipe early and pipefail would count that as a miss.
 audit-defects: route
 	@mkdir -p $(AUDIT_DEFECTS)
 	@for defect in track trunk padding; do \
@@ -65,6 +66,6 @@ audit-defects: route
 	    $(OPENROAD) tests/audit_rules.tcl > $(AUDIT_DEFECTS)/$$defect.audit.log 2>&1 || status=$$?; \
 	  verdict=$$(tail -n 1 $(AUDIT_DEFECTS)/$$defect.txt); \
 	  echo "$$defect defect: exit $$status, $$verdict"; \
-	  if [ $$status -ne 1 ] || ! grep "FAIL" $(AUDIT_DEFECTS)/$$defect.txt \
-	    | grep -qF "$$(cat $(AUDIT_DEFECTS)/$$defect.mark)"; then exit 1; fi; \
+	  found=$$(grep "FAIL" $(AUDIT_DEFECTS)/$$defect.txt | grep -cF "$$(cat $(AUDIT_DEFECTS)/$$defect.mark)" || true); \
+	  if [ $$status -ne 1 ] || [ "$$found" = 0 ]; then exit 1; fi; \
 	done

@@ -97,6 +97,17 @@ Own checks
    * - ``tests/check_floorplan.tcl`` and its damaged copy
      - 11 passed; the copy fails on pin order, bank pairs, reserved tracks and
        the blocked channel
+   * - ``make check-targets-bad``
+     - the SLVT copy fails ``slvt_share`` at 45.2%, three items against two
+   * - ``make audit-defects`` on ``6_final.odb``
+     - the track, trunk and padding defects each fail with exit status 1 and are
+       named in the report
+
+The defect runs of the audit found three faults in the test itself, all fixed. The
+report listed 20 failures a rule, so the planted trunk shape was hidden among the
+real ones. On a filled database the padding defect chose a decap master, which has
+no signal pin and which the audit passes over. With the full report, ``grep -q``
+ended the pipe early, which pipefail counted as a miss.
 
 The first run also showed two constraint faults, fixed before this one. The
 shift SDC's output budget of 2.5 ns left the output FIFO's read mux no room inside

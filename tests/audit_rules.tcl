@@ -12,9 +12,10 @@ set failures {}
 
 proc note {text} { lappend ::lines $text }
 
+# Every failing shape is listed, so that a planted defect can be found among real ones.
 proc fail {rule text} {
   dict incr ::failures $rule
-  if {[dict get $::failures $rule] <= 20} { lappend ::lines "  FAIL $text" }
+  lappend ::lines "  FAIL $text"
 }
 
 proc finish {code} {

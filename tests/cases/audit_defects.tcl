@@ -71,11 +71,13 @@ switch $::env(DEFECT) {
     write_db $out/trunk.odb
   }
   padding {
-    # The master with the most instances is listed alone, and many of its instances abut.
+    # The logic master with the most instances is listed alone, and many of its instances abut.
+    # Taps, fill and decap have no signal pin, and the audit passes over them.
     set counts {}
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
-      if {![[$inst getMaster] isBlock] && ![string match "TAPCELL*" $master]} { dict incr counts $master }
+      if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+      dict incr counts $master
     }
     set master [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
     set channel [open $out/padding_masters.txt w]
