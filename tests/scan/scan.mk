@@ -12,9 +12,10 @@ SCAN_BREAK := 4 700
 
 # The kit has models of the RVT cells only. The LVT and SLVT cells have the same
 # functions, so the netlist is renamed to the RVT twins.
-# The simulation has no delays, so it needs a database without a clock tree.
-# After the tree, a flop behind more buffers than its data path has gates takes
-# the new data on the same edge.
+# The cell models have no delays. After the tree, whether a flop samples before its
+# neighbour's output moves would be left to the simulator's event order, so every
+# flop output gets a delay of 50 ps (tests/scan/flop_delay.py), and the simulation
+# serves on a database with a clock tree too.
 # $(1) run name, $(2) chain and position of the flops to swap, or nothing
 define scan_build
 	@test -f $(SCAN_ODB) || { echo "scan shift: no database $(SCAN_ODB)"; exit 1; }
@@ -22,7 +23,8 @@ define scan_build
 	@mkdir -p $(SCAN_DIR)
 	env SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BREAK="$(2)" SCAN_NETLIST=$(SCAN_DIR)/$(1)_written.v \
 	  openroad -no_init -no_splash -threads 1 -exit tests/scan/write_netlist.tcl > $(SCAN_DIR)/$(1)_write.log 2>&1
-	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(SCAN_DIR)/$(1)_written.v > $(SCAN_DIR)/$(1).v
+	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(SCAN_DIR)/$(1)_written.v > $(SCAN_DIR)/$(1)_rvt.v
+	python3 tests/scan/flop_delay.py $(SCAN_DIR)/$(1)_rvt.v $(SCAN_DIR)/$(1).v
 	iverilog -g2012 -o $(SCAN_DIR)/$(1).vvp -s scan_tb $(SCAN_MODELS) $(SCAN_DIR)/$(1).v \
 	  tests/scan/scan_tb.v > $(SCAN_DIR)/$(1)_compile.log 2>&1
 endef
