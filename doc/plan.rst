@@ -381,6 +381,19 @@ drives its own S1 and write registers, which keeps the skew between them small.
 Skew at the registers of ``clk`` is held to 80 ps at every corner. ``noc_clk``
 serves only the south band.
 
+The tree builder alone left 134 to 201 ps of skew at the slow corner, since it
+balances gated branches of different depth only coarsely and leaves a few pins far
+from their leaf driver. The clock stage therefore has three steps, each reading the
+database afresh:
+
+* the tree, after which a clock pin over 75 ps of slew at the slow corner moves to a
+  nearer leaf under the same gate, or gets a buffer next to it (behind a second
+  buffer at the leaf's driver where a macro is among the pins);
+* the balance, which gives each leaf whose earliest register comes more than 50 ps
+  before the arrival that 99.5% of the ``clk`` registers meet a chain of buffers of
+  about 15 ps each at its driver;
+* the trunk rule and timing repair.
+
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire
 does not fit between reserved M7 tracks. M7 trunks use tracks of index 2 mod 4, so

@@ -1,15 +1,34 @@
 # CLOCK TREE, ROUTING, ECO, FINISHING AND AUDIT
 
-ROUTED_DB ?= $(FLOW_BUILD)/5_route.odb
+ROUTED_DB ?= $(FLOW_BUILD)/5_eco.odb
 PADDING_LIST ?= $(FLOW_BUILD)/padding_masters.txt
 AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 
-.PHONY: cts grt route trunk eco finish audit audit-defects
+# Detailed routing, in the route stage and the ECO, runs on 14 threads, pinned like the rest, since
+# it is most of the flow's time and the machine has 15 cores.
+ROUTE_CORES := 14
+OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-cts: place
+.PHONY: cts-tree cts-balance cts grt route trunk eco finish audit audit-defects
+
+# The tree, its leaf slew repair and the balance each read the database afresh, since the timer
+# does not renew the arrivals behind inserted buffers within a session.
+cts-tree: place
+	$(call stage,$(FLOW_BUILD)/4_1_tree.stamp, \
+	  $(FLOW_BUILD)/3_place.odb $(PADDING_LIST) $(COMMON) flow/cts.tcl flow/clock_common.tcl \
+	  flow/clock_balance.tcl,, \
+	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_1_tree.log)
+
+cts-balance: cts-tree
+	$(call stage,$(FLOW_BUILD)/4_2_balance.stamp, \
+	  $(FLOW_BUILD)/4_1_tree.odb $(PADDING_LIST) $(COMMON) flow/cts_balance.tcl flow/clock_common.tcl \
+	  flow/clock_balance.tcl,, \
+	  $(OPENROAD) flow/cts_balance.tcl 2>&1 | tee $(LOG_DIR)/4_2_balance.log)
+
+cts: cts-balance
 	$(call stage,$(FLOW_BUILD)/4_cts.stamp, \
-	  $(FLOW_BUILD)/3_place.odb $(PADDING_LIST) $(COMMON) flow/cts.tcl,, \
-	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log)
+	  $(FLOW_BUILD)/4_2_balance.odb $(PADDING_LIST) $(COMMON) flow/cts_repair.tcl flow/clock_common.tcl,, \
+	  $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log)
 
 grt: cts
 	$(call stage,$(FLOW_BUILD)/5_1_grt.stamp, \
@@ -19,7 +38,7 @@ grt: cts
 route: grt
 	$(call stage,$(FLOW_BUILD)/5_route.stamp, \
 	  $(FLOW_BUILD)/5_1_grt.odb $(PADDING_LIST) $(COMMON) flow/route.tcl flow/rule_padding.tcl,, \
-	  $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log)
+	  $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log)
 
 # Each trunk net with lower-layer wire away from its pins is routed again, up to three rounds.
 # On the full design its first round rerouted 239 nets, rose from 0 to 915 markers and still
@@ -27,24 +46,26 @@ route: grt
 trunk: route
 	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \
 	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/trunk_repair.tcl flow/rule_padding.tcl,, \
-	  $(OPENROAD) flow/trunk_repair.tcl 2>&1 | tee $(LOG_DIR)/5_trunk.log)
+	  $(OPENROAD_ROUTE) flow/trunk_repair.tcl 2>&1 | tee $(LOG_DIR)/5_trunk.log)
 
-# Sign-off's parasitics are used when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.
+# The ECO extracts the routed database itself, or reads sign-off's parasitics when ECO_SPEF_SLOW
+# and ECO_SPEF_FAST name them.
 eco: route
 	$(call stage,$(FLOW_BUILD)/5_eco.stamp, \
-	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),, \
+	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/eco.tcl flow/clock_balance.tcl \
+	  $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),, \
 	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco.log)
+	  $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco.log)
 
-# The final views come from 5_route.odb, or from the ECO's database with ROUTED_DB=build/flow/5_eco.odb.
-finish: route
+# The final views come from the ECO's database, or from 5_route.odb with ROUTED_DB=build/flow/5_route.odb.
+finish: $(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \
 	  $(ROUTED_DB) $(COMMON) flow/finish.tcl,, \
 	  ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log \
 	  && FINISH_CORNER=slow $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_view_slow.log \
 	  && FINISH_CORNER=fast $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_view_fast.log)
 
-audit: route
+audit: $(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)
 	AUDIT_DB=$(ROUTED_DB) PADDING_LIST=$(PADDING_LIST) AUDIT_REPORT=$(FLOW_BUILD)/audit_report.txt \
 	  $(OPENROAD) tests/audit_rules.tcl > $(LOG_DIR)/audit.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/audit_report.txt; exit 1; }
@@ -53,7 +74,7 @@ audit: route
 # Each defect goes into a scratch copy of the routed database, or a padding list of its own, and
 # the audit must then fail with exit status 1 and report the defect by name. The report is read
 # whole, since grep -q would end the pipe early and pipefail would count that as a miss.
-audit-defects: route
+audit-defects: $(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)
 	@mkdir -p $(AUDIT_DEFECTS)
 	@for defect in track trunk padding; do \
 	  DEFECT=$$defect DEFECT_DIR=$(AUDIT_DEFECTS) AUDIT_DB=$(ROUTED_DB) \

@@ -3,84 +3,7 @@ set ::clock_tree_built 0
 open_stage 3_place.odb
 set block [ord::get_db_block]
 
-# CELL ROLES
-set buffer_masters {}
-set repeater_masters {}
-foreach cell [get_lib_cells *] {
-  if {[get_property $cell is_buffer]} {
-    dict set buffer_masters [get_name $cell] 1
-    dict set repeater_masters [get_name $cell] 1
-  }
-  if {[get_property $cell is_inverter]} { dict set repeater_masters [get_name $cell] 1 }
-}
-
-# Returns register for a register or macro clock pin, gate for the clock input of a clock
-# gate, and nothing for any other pin.
-proc clock_role {iterm} {
-  set port [get_lib_pins -quiet [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
-  if {![llength $port] || ![get_property [lindex $port 0] is_clock]} { return "" }
-  if {[get_property [lindex $port 0] is_register_clock]} { return register }
-  return gate
-}
-
-proc output_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-  }
-  return $nets
-}
-
-# Returns the net at the top of a buffer chain, which a port, a clock gate or other logic drives.
-proc tree_root {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![dict exists $::buffer_masters [[$inst getMaster] getName]]} break
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
-  }
-  return $net
-}
-
-# Walks down from the clock ports through buffers, inverters and clock gates. A net that reaches
-# any other pin (a register, a clock gate, a macro or logic) is a leaf, and the others lie above it.
-proc clock_tree_nets {} {
-  set leaves {}
-  set upper {}
-  set queue {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend queue [[$::block findBTerm [get_full_name $source]] getNet]
-    }
-  }
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $leaves $net] || [dict exists $upper $net]} continue
-    set sink 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $::repeater_masters [[$inst getMaster] getName]]} {
-        lappend queue {*}[output_nets $inst]
-        continue
-      }
-      set sink 1
-      if {[clock_role $iterm] eq "gate"} { lappend queue {*}[output_nets $inst] }
-    }
-    dict set [expr {$sink ? "leaves" : "upper"}] $net 1
-  }
-  return [list [dict keys $upper] [dict keys $leaves]]
-}
-
-proc report_corners {title} {
-  puts "\n$title"
-  foreach corner {slow fast} {
-    puts [format "  %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner]]
-  }
-}
+source flow/clock_common.tcl
 
 # PADDING
 source flow/rule_padding.tcl
@@ -205,53 +128,17 @@ dict for {iterm root} $macro_clocks {
     [$macro getName] [$leaf getName] $basis [expr {$distance / double($dbu)}]]
 }
 
-# TRUNK RULE
-# Nets above the leaves keep minimum width at double spacing on M6 and M7. The global router
-# holds non-leaf clock nets to M6 and M7, apart from the vias at their pins.
-lassign [clock_tree_nets] upper_nets leaf_nets
-create_ndr -name clock_trunk -width {M6 0.032 M7 0.032} -spacing {M6 0.064 M7 0.064}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net $upper_nets { $net setNonDefaultRule $trunk_rule }
-puts "Trunk rule on [llength $upper_nets] nets above [llength $leaf_nets] leaf nets"
-
-# TIMING REPAIR
-# Port budgets follow the tree, so the constraints are read again once it is built.
-set ::clock_tree_built 1
-read_sdc $::sdc_file
-estimate_parasitics -placement
-report_corners "Timing after the tree"
-set instances_before_repair [llength [$block getInsts]]
-# Hold keeps 10 ps in hand, since hold inside the block reads a few ps worse at the top.
-set hold_margin 10
-repair_timing -setup -hold -hold_margin $hold_margin -verbose
-set instances_repair [expr {[llength [$block getInsts]] - $instances_before_repair}]
-
-# LEGALIZATION
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORTS
-report_corners "Timing after repair"
-# Skew is taken over the registers' clock pins, macros aside, at each corner.
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  foreach corner {slow fast} {
-    set times {}
-    dict for {pin corners} $pins {
-      if {[dict exists $corners $corner]} { lappend times [dict get $corners $corner] }
-    }
-    set times [lsort -real $times]
-    puts [format "Clock %-8s %-5s %5d registers  latency %6.1f to %6.1f ps  skew %6.1f ps" $clock $corner \
-      [llength $times] [expr {[lindex $times 0] * 1e12}] [expr {[lindex $times end] * 1e12}] \
-      [expr {([lindex $times end] - [lindex $times 0]) * 1e12}]]
-  }
-}
-foreach corner {slow fast} {
-  puts "\nClock latency at the $corner corner, macros included"
-  report_clock_latency -scenes $corner
-}
-puts "\nInstances added: $instances_tree by the tree, $instances_repair by timing repair"
+# LEAF SLEW
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, which the tree misses where
+# a leaf reaches pins far from its driver, most of all at macros hung on a distant leaf. Clock
+# pins over 75 ps at the slow corner get a buffer next to them, behind a buffer at the leaf's
+# driver, or a stronger driver where they lie near it. One round suffices: the timer keeps the
+# slews of moved pins from before their buffers until the database is read again.
+source flow/clock_balance.tcl
+set_propagated_clock [all_clocks]
+set instances_before_slew [llength [$block getInsts]]
+repair_clock_leaf_slew 75 1
+puts "Instances added by leaf slew repair: [expr {[llength [$block getInsts]] - $instances_before_slew}]"
+puts "Instances added by the tree: $instances_tree"
 report_cts
-report_design_area
-
-save_stage 4_cts.odb
+save_stage 4_1_tree.odb

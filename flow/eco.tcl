@@ -52,27 +52,10 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend locked $inst }
 }
 global_route -start_incremental
-# The first sign-off of the routed design found 20 pins over the 320 ps slew limit at SS. Four
-# are clock pins on the leaf of the second input decoder entry's lines, which repair_design
-# leaves alone, so that leaf gets a buffer at its driver.
-set leaf_sink [$block findInst {u_input_decoder.g_entry\[1\].line\[10\]$_DFF_P_}]
-if {$leaf_sink eq "NULL"} { error "ECO: the register on the slow clock leaf is gone" }
-set leaf [[$leaf_sink findITerm CLK] getNet]
-set sum_x 0
-set sum_y 0
-set sinks 0
-foreach iterm [$leaf getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [$iterm getAvgXY] found x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr sinks
-}
-set dbu [$block getDbUnitsPerMicron]
-set location [list [expr {$sum_x / $sinks / double($dbu)}] [expr {$sum_y / $sinks / double($dbu)}]]
-puts "ECO: buffer on clock leaf [$leaf getName] at $location um, next to its $sinks sinks"
-insert_buffer -net [get_nets -of_objects [get_pins [$leaf_sink getName]/CLK]] \
-  -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_leaf_buffer -location $location
+# Clock pins over 75 ps of slew at the slow corner, with the routed parasitics, get a stronger
+# leaf driver or a buffer at their sinks. repair_design leaves clock nets alone.
+source flow/clock_balance.tcl
+repair_clock_leaf_slew 75 1 0
 repair_design -slew_margin 10
 
 # Hold keeps 10 ps in hand, since hold inside the block reads a few ps worse at the top.
