@@ -9,7 +9,7 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route trunk eco finish audit audit-defects
+.PHONY: cts-tree cts-balance cts grt route extract trunk eco finish audit audit-defects
 
 # The tree, its leaf slew repair and the balance each read the database afresh, since the timer
 # does not renew the arrivals behind inserted buffers within a session.
@@ -48,9 +48,17 @@ trunk: route
 	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/trunk_repair.tcl flow/rule_padding.tcl,, \
 	  $(OPENROAD_ROUTE) flow/trunk_repair.tcl 2>&1 | tee $(LOG_DIR)/5_trunk.log)
 
-# The ECO extracts the routed database itself, or reads sign-off's parasitics when ECO_SPEF_SLOW
+# The ECO reads the routed database's own extraction, or sign-off's parasitics when ECO_SPEF_SLOW
 # and ECO_SPEF_FAST name them.
-eco: route
+ECO_SPEF_SLOW ?= $(FLOW_BUILD)/5_route.spef
+ECO_SPEF_FAST ?= $(FLOW_BUILD)/5_route.spef
+
+extract: route
+	$(call stage,$(FLOW_BUILD)/5_2_extract.stamp, \
+	  $(FLOW_BUILD)/5_route.odb $(COMMON) flow/extract.tcl,, \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_2_extract.log)
+
+eco: $(if $(filter %5_route.spef,$(ECO_SPEF_SLOW)),extract,route)
 	$(call stage,$(FLOW_BUILD)/5_eco.stamp, \
 	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/eco.tcl flow/clock_balance.tcl \
 	  $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),, \

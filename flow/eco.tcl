@@ -15,14 +15,14 @@ proc report_corners {title} {
 }
 
 # PARASITICS
-# Sign-off's own extraction is read where it is given, one file a corner. Otherwise the
-# routed database is extracted here.
-if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-} else {
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The routed parasitics come from flow/extract.tcl, or from sign-off's extraction of each corner
+# where ECO_SPEF_SLOW and ECO_SPEF_FAST name them. Extracting here would drop the router's
+# patches from the database that this stage saves.
+foreach corner {slow fast} variable {ECO_SPEF_SLOW ECO_SPEF_FAST} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    error "ECO: $variable names no parasitics file"
+  }
+  read_spef -corner $corner $::env($variable)
 }
 report_corners "Routed timing before the ECO"
 
@@ -47,11 +47,18 @@ set pins_before [net_pins]
 # REPAIR
 # Existing cells are locked through legalization so that only new and resized cells move.
 remove_fillers
-set locked {}
+set placed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { lappend locked $inst }
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst [[$inst getMaster] getName] }
 }
-global_route -start_incremental
+# The incremental global route takes the global route stage's layers and adjustments. Like that
+# stage it may end with congestion where it drops the trunk rule's double spacing, which the
+# detailed router then resolves; without these settings it stopped with GRT-0116.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+global_route -start_incremental -allow_congestion
 # Clock pins over 75 ps of slew at the slow corner, with the routed parasitics, get a stronger
 # leaf driver or a buffer at their sinks. repair_design leaves clock nets alone.
 source flow/clock_balance.tcl
@@ -61,6 +68,12 @@ repair_design -slew_margin 10
 # Hold keeps 10 ps in hand, since hold inside the block reads a few ps worse at the top.
 set hold_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
+# A resized cell may overlap its neighbours, so it stays free to move.
+set locked {}
+dict for {inst master} $placed {
+  if {[[$inst getMaster] getName] eq $master} { lappend locked $inst }
+}
+puts "ECO: [expr {[dict size $placed] - [llength $locked]}] resized cells free to move in legalization"
 foreach inst $locked { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -77,7 +90,7 @@ dict for {name names} [net_pins] {
   }
 }
 puts "ECO: wires of $touched nets removed for rerouting"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # DETAILED ROUTE
 detailed_route \
