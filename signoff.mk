@@ -22,7 +22,7 @@ signoff:
 	  fi; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step DB=$(FLOW_BUILD)/6_final.odb \
-	       PLACED_ODB=$(FLOW_BUILD)/3_place.odb SCAN_ODB=$(FLOW_BUILD)/3_place.odb \
+	       PLACED_ODB=$(FLOW_BUILD)/3_place.odb SCAN_ODB=$(FLOW_BUILD)/6_final.odb \
 	       SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) SPEF_FAST=$(SIGNOFF_SPEF_FAST); then \
 	    echo "SIGNOFF $$step: passed in $$(( $$(date +%s) - start )) s"; passed=$$((passed + 1)); \
 	  else \

@@ -169,8 +169,9 @@ named as in the bench run list, and flow runs by the check that covers the findi
 Runs of the budget findings
 ---------------------------
 
-The first full pass (run record ``07_first_signoff.rst``) gave these figures for
-the findings that a flow run covers.
+The second full pass (run record ``08_clock_balance.rst``, sign-off out folder
+``build/signoff/twite_ldc``) gave these figures for the findings that a flow run
+covers. The first pass's figures are in ``07_first_signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -180,18 +181,18 @@ the findings that a flow run covers.
      - Result
    * - B1
      - Routed audit and DRC of the final database
-     - Every M7 trunk segment lies on track index 2 and no block shape touches a
-       reserved track, but 1,548 trunk shapes lie below M6 away from their pins.
-       The DRC deck had not finished.
+     - No block shape touches a reserved M7 track, and 3,970 of the 4,000 M7 trunk
+       segments lie on track index 2 (12 on index 1, 18 on index 3), but 1,880
+       trunk shapes lie below M6 away from their pins. The DRC deck had not
+       finished when the pass ended.
    * - B2
      - SS timing in sign-off
-     - Setup WNS +25.6 ps in func, with the issue stage inside the period.
+     - Setup WNS +21.5 ps in func at SS, +97.8 ps at TT, +140.9 ps at FF.
    * - B3
      - FF hold and the cell count after hold repair
-     - Hold -2.3 ps at FF at one scan input, +3.6 ps after the ECO. 61,979
-       cells, of which 10,264 are hold buffers, 8,413 of them on scan inputs and
-       37 on macro pins.
+     - Hold +9.9 ps at FF, +15.9 ps at TT and +24.3 ps at SS. 62,586 standard
+       cells (taps, fill and decap aside), of which 10,351 are hold buffers:
+       9,295 from the clock stage, 821 from global route and 235 from the ECO.
    * - B4
      - Shift-mode hold at FF in sign-off
-     - -2.3 ps at the same scan input as in func, +3.6 ps after the ECO.
-       Sign-off times the 28,381 shift endpoints, gated flops included.
+     - +9.9 ps at FF, as in func; shift setup +402.3 ps at SS.

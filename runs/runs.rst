@@ -178,3 +178,33 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 0 (router)
      - 
      - ``07_first_signoff.rst``
+   * - clock slew repair and leaf balance, rebuilt from the frozen RTL
+     - 2
+     - clock stage with repair
+     - +3.3
+     - 0
+     - +10.3 (FF -13.5)
+     - 
+     - 
+     - 33,713
+     - ``08_clock_balance.rst``
+   * - global route of that run
+     - 2
+     - global route with repair
+     - +0.4
+     - 0
+     - +18.2 (FF +9.3)
+     - 0, after 52 trunk nets lost double spacing
+     - 
+     - 
+     - ``08_clock_balance.rst``
+   * - detailed route of that run
+     - 2
+     - detailed route on 14 threads
+     - +21.5 (own extraction)
+     - 0
+     - +5.8 (FF -0.4, own extraction)
+     - 0
+     - 15,310 after the first pass, then 1,630, 644, 6, 1, 1 and 0
+     - 33,827
+     - ``08_clock_balance.rst``

@@ -9,69 +9,68 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed and filled database of the first full pass (`build/flow_v1/6_final.odb`, drawn by
+The picture is the routed and filled database of the second full pass (`build/flow/6_final.odb`, drawn by
 `flow/image.tcl` at a width of 700 pixels).
 
-**The block is not signed off.** The first full pass reached a routed database with no router markers, a GDS, and
-a whole `signoff run` in both modes that was stopped after its timing, layout-versus-schematic, equivalence and
-power checks had passed or reported, because gate simulation and the kit's DRC deck each need hours more. Every
-open item stands in `signoff/pending` with its figure and cause.
+**The block is not signed off.** The second full pass rebuilt the design from the frozen RTL with `make finish`:
+clock tree with leaf slew repair and balance, global and detailed routing, the ECO on the routed extraction, fill
+and GDS, with no hand step. Its whole `signoff run` in both modes (`build/signoff/twite_ldc`) passed slack,
+electrical, LVS, equivalence and the other checks listed below, but gate simulation, the kit's DRC deck and the
+checks queued behind them had not reported when the pass ended. Every open item stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets
 
 Figures come from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
-commit `7311584`, the flow scripts of commit `2c7d9ed` from synthesis to detailed routing and the ECO script of
-commit `852e9dc`, run in `build/flow_v1`. Sign-off figures are from that pass's whole run (`signoff run
-signoff/twite_ldc.toml -D flow=build/flow_v1`, out folder `build/signoff_v1`) on the routed database before the
-ECO, and from a partial run on the ECO's database (`build/signoff_eco`) where a row says so. The run records are
-in `runs/`.
+commit `7311584`, and the flow of commits `742bf3b` (clock stage) and `8b1a301` (extraction and ECO), built by
+`make finish` in `build/flow`. Sign-off figures are from the whole run `signoff run signoff/twite_ldc.toml -j 12
+--out build/signoff/twite_ldc` on that database, as far as it had reported. The run records are in `runs/`
+(`08_clock_balance.rst` for this pass).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | at least 710 output samples per 1,000 cycles | 998 | bench `workload` (signoff `bench`) |
 | Bench | every run passes | 8 of 8 runs, 17 scenarios | signoff `bench` |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff `coverage` (CI) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` (CI) |
-| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 61,979 routed with 10,264 hold buffers, 62,194 after the ECO (taps and fill aside) | `runs/06_open_channels.rst`, `runs/07_first_signoff.rst` |
-| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +25.6 ps at SS, +97.2 ps at TT, +138.2 ps at FF | signoff `slack` |
-| Hold | 8 ps uncertainty, every corner | +4.5 ps at SS, +5.0 ps at TT, -2.3 ps at FF (one endpoint); after the ECO +4.6, +5.2 and +3.6 ps | signoff `slack` (`build/signoff_eco` after the ECO) |
-| Shift mode | 100 MHz, hold at every corner | setup +389 ps at SS, hold as func (after the ECO +3.6 ps at FF) | signoff `slack` |
-| Clock skew at `clk` registers | 80 ps | 143.2 ps at SS, 117.5 ps at FF | `tests/check_targets.tcl` (open) |
-| NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/06_open_channels.rst` |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (first pass; CI) | signoff `mutants` |
+| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 62,586 final with 10,351 hold buffers (taps, fill and decap aside) | `runs/08_clock_balance.rst`, `tests/check_targets.tcl` |
+| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +21.5 ps at SS, +97.8 ps at TT, +140.9 ps at FF | signoff `slack` |
+| Hold | 8 ps uncertainty, every corner | +24.3 ps at SS, +15.9 ps at TT, +9.9 ps at FF | signoff `slack` |
+| Shift mode | 100 MHz, hold at every corner | setup +402.3 ps at SS, hold as func | signoff `slack` |
+| Clock skew at `clk` registers | 80 ps | 83.0 ps at SS, 61.7 ps at FF (sign-off's parasitics) | `tests/check_targets.tcl` (open) |
+| NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/08_clock_balance.rst` |
 | Port budgets | 500 ps in, 450 ps out, 550 ps status | met in func; in shift at 25% of the period, the output FIFO ports excepted | signoff `slack`, `sdc` |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT | 20 pins up to 357 ps at SS, 2 after the ECO (368 ps); 82 clock pins over 60 ps at TT, 79 after the ECO | signoff `electrical`, `clocks` (open) |
-| Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the placed database | `tests/check_targets.tcl`, `make scan-shift` |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | Liberty's limits met; clock pins not reported | signoff `electrical`, `clocks` (open) |
+| Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the final database | `tests/check_targets.tcl`, `make scan-shift` |
 | Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um | `tests/check_floorplan.tcl` |
 | Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
-| SLVT cells | at most 35% | 5.2% routed | `tests/check_targets.tcl` |
+| SLVT cells | at most 35% | 5.1% final | `tests/check_targets.tcl` |
 | Clock-gated flops | most flops behind a gate | 95.6% | `tests/check_targets.tcl` |
-| Routing | no open, short or rule break | router: 0 markers after five passes; LVS passes | `runs/06_open_channels.rst`, signoff `lvs` |
-| DRC | no class of error beyond a stock block's | not finished (12 of 150 windows) | signoff `drc` (open) |
-| Power and static IR drop | 2.5% per rail | power passes; IR drop not reported before the run was stopped | signoff `power` (IR open) |
-| Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass; 1,548 trunk shapes below M6 away from pins | `tests/audit_rules.tcl` (open) |
+| Routing | no open, short or rule break | router: 0 markers after the ECO; LVS passes | `runs/08_clock_balance.rst`, signoff `lvs` |
+| DRC | no class of error beyond a stock block's | not reported | signoff `drc` (open) |
+| Power and static IR drop | 2.5% per rail | not reported in this pass; power passed in the first | signoff `power`, `ir` (open) |
+| Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass; 1,880 trunk shapes below M6 away from pins | `tests/audit_rules.tcl` (open) |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review table; the RTL, frozen at `f32ece4`; the reference
 model and its vectors; the self-checking bench with coverage and mutants in CI; the four-state reset simulation
-(`make xprop`); the gate-level scan shift simulation on the placed database (`make scan-shift`); the own target
-checks; the constraints of both modes; the flow from synthesis through placement, the clock tree, global and
-detailed routing, an ECO stage, fill, the final views and the GDS; `make signoff`, which runs the flow, the sign-off
-command and the project's own checks.
+(`make xprop`); the gate-level scan shift simulation, now on the final database (`make scan-shift`); the own
+target checks; the constraints of both modes; the flow from synthesis through placement, the clock stage with
+leaf slew repair and balance, global and detailed routing, the routed extraction, the ECO, fill, the final views
+and the GDS, all from `make finish`; `make signoff`, which runs the flow, the sign-off command and the project's
+own checks. In sign-off: slack and electrical in both modes at every corner, LVS, equivalence, structure,
+placement, grid, crossings, parasitics and corners.
 
 Open, in `signoff/pending` and `runs/`:
-- Hold at FF (-2.3 ps at one endpoint) and slew (20 pins at SS, one clock leaf at every corner) on the routed
-  database. The ECO stage (`flow/eco.tcl`, run with sign-off's parasitics) brings hold to +3.6 ps at FF and
-  leaves 2 slew pins at SS (`runs/07_first_signoff.rst`). `make signoff` still finishes from the database
-  before the ECO.
-- Clock skew (143 ps against 80 ps) and clock slew at 82 pins: the tree builder balances the gated branches
-  only coarsely and leaves long leaf wires.
-- The trunk rule: 1,548 shapes of trunk nets lie below M6 away from their pins, and 25 trunk nets lost the
-  double spacing at global route. Rerouting the stray trunks (`make trunk`) had not converged.
-- Gate simulation, DRC, IR drop, routing, macros and the RTL proof did not report before the whole run was
-  stopped. Gate simulation and DRC need hours at this size.
-- Hold repair added 10,264 buffers, 8,413 of them on scan inputs, because the chains are stitched by location
-  across gated branches of different latency.
+- Clock skew at SS: 83.0 ps against 80 ps with sign-off's parasitics (61.7 ps at FF passes). The balance works
+  on the placement estimate, and the ECO moved leaves and pins after it.
+- The trunk rule: 1,880 shapes of trunk nets lie below M6 away from their pins, and 52 of the 1,090 trunk nets
+  lost the double spacing at global route. The root net from the `clk` pin runs north on M5.
+- Gate simulation, DRC, IR drop, routing, the RTL proof, clock slew and the run record had not reported when the
+  pass ended. Gate simulation and DRC need hours at this size.
+- Hold repair adds 10,351 buffers, most of them on scan inputs, where the direct path from a neighbour's output
+  is shorter than the hold time and margins whatever the skew.
 
 ## Building and testing
 
@@ -89,8 +88,10 @@ line that counts the steps that passed and failed.
 `make signoff` runs the flow to GDS, the whole `signoff run` in both modes, and the project's own checks: the
 four-state reset simulation, the scan shift simulation, the routed audit, the floorplan and target checks, each
 with its bad-input run that must fail. A whole run takes hours, mostly gate simulation and DRC. Other targets:
-`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `trunk`, `eco`, `finish`, `audit`, `xprop`. A stage
-runs again when the content of its inputs changes.
+`make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `finish`, `trunk`,
+`audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO stage on its own extraction of the routed
+database and writes the final views from the ECO's database. A stage runs again when the content of its inputs
+changes.
 
 | Folder | Contents |
 | --- | --- |
