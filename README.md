@@ -15,7 +15,7 @@ The picture is the routed and filled database of the second full pass (`build/fl
 **The block is not signed off.** The second full pass rebuilt the design from the frozen RTL with `make finish`:
 clock tree with leaf slew repair and balance, global and detailed routing, the ECO on the routed extraction, fill
 and GDS, with no hand step. Its whole `signoff run` in both modes (`build/signoff/twite_ldc`) passed slack,
-electrical, LVS, equivalence and the other checks listed below, but gate simulation, the kit's DRC deck and the
+electrical, the constraint checks, LVS, equivalence and the other checks listed below, but gate simulation, the kit's DRC deck and the
 checks queued behind them had not reported when the pass ended. Every open item stands in `signoff/pending` with
 its figure and cause.
 
@@ -40,7 +40,7 @@ commit `7311584`, and the flow of commits `742bf3b` (clock stage) and `8b1a301` 
 | Clock skew at `clk` registers | 80 ps | 83.0 ps at SS, 61.7 ps at FF (sign-off's parasitics) | `tests/check_targets.tcl` (open) |
 | NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/08_clock_balance.rst` |
 | Port budgets | 500 ps in, 450 ps out, 550 ps status | met in func; in shift at 25% of the period, the output FIFO ports excepted | signoff `slack`, `sdc` |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT | Liberty's limits met; clock pins not reported | signoff `electrical`, `clocks` (open) |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | Liberty's limits met; 10 of 13,012 clock pins over 60 ps at TT, worst 64.2 ps (first pass: 79, worst 278 ps) | signoff `electrical`, `clocks` (open) |
 | Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the final database | `tests/check_targets.tcl`, `make scan-shift` |
 | Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um | `tests/check_floorplan.tcl` |
 | Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
@@ -59,16 +59,17 @@ model and its vectors; the self-checking bench with coverage and mutants in CI; 
 target checks; the constraints of both modes; the flow from synthesis through placement, the clock stage with
 leaf slew repair and balance, global and detailed routing, the routed extraction, the ECO, fill, the final views
 and the GDS, all from `make finish`; `make signoff`, which runs the flow, the sign-off command and the project's
-own checks. In sign-off: slack and electrical in both modes at every corner, LVS, equivalence, structure,
-placement, grid, crossings, parasitics and corners.
+own checks. In sign-off: slack and electrical in both modes at every corner, sdc, constrained and exceptions,
+LVS, equivalence, structure, placement, grid, crossings, parasitics and corners.
 
 Open, in `signoff/pending` and `runs/`:
 - Clock skew at SS: 83.0 ps against 80 ps with sign-off's parasitics (61.7 ps at FF passes). The balance works
   on the placement estimate, and the ECO moved leaves and pins after it.
 - The trunk rule: 1,880 shapes of trunk nets lie below M6 away from their pins, and 52 of the 1,090 trunk nets
   lost the double spacing at global route. The root net from the `clk` pin runs north on M5.
-- Gate simulation, DRC, IR drop, routing, the RTL proof, clock slew and the run record had not reported when the
-  pass ended. Gate simulation and DRC need hours at this size.
+- Clock slew at TT: 10 of 13,012 clock pins over 60 ps, worst 64.2 ps.
+- Gate simulation, DRC, IR drop, routing, the RTL proof and the run record had not reported when the pass ended.
+  Gate simulation and DRC need hours at this size.
 - Hold repair adds 10,351 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
 
