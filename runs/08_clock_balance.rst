@@ -145,8 +145,10 @@ Checks reported when the pass ended (the rest had not reported):
        from the first pass was still listed
    * - electrical
      - every item passes; likewise failed only by its stale pending row
-   * - sdc, constrained, exceptions
+   * - sdc, constrained, exceptions, power, macros
      - pass
+   * - routing, ir
+     - every item passes; each fails only by its stale pending row
    * - clocks
      - 14 of 16 items; clock slew at TT over 60 ps on 10 of 13,012 clock pins
        in each mode, worst 64.2 ps at ``u_input_decoder.g_entry[1].line[10]``

@@ -15,7 +15,7 @@ The picture is the routed and filled database of the second full pass (`build/fl
 **The block is not signed off.** The second full pass rebuilt the design from the frozen RTL with `make finish`:
 clock tree with leaf slew repair and balance, global and detailed routing, the ECO on the routed extraction, fill
 and GDS, with no hand step. Its whole `signoff run` in both modes (`build/signoff/twite_ldc`) passed slack,
-electrical, the constraint checks, LVS, equivalence and the other checks listed below, but gate simulation, the kit's DRC deck and the
+electrical, the constraint checks, LVS, routing, power, IR drop, equivalence and the other checks listed below, but gate simulation, the kit's DRC deck and the
 checks queued behind them had not reported when the pass ended. Every open item stands in `signoff/pending` with
 its figure and cause.
 
@@ -46,9 +46,9 @@ commit `7311584`, and the flow of commits `742bf3b` (clock stage) and `8b1a301` 
 | Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
 | SLVT cells | at most 35% | 5.1% final | `tests/check_targets.tcl` |
 | Clock-gated flops | most flops behind a gate | 95.6% | `tests/check_targets.tcl` |
-| Routing | no open, short or rule break | router: 0 markers after the ECO; LVS passes | `runs/08_clock_balance.rst`, signoff `lvs` |
+| Routing | no open, short or rule break | router: 0 markers after the ECO; sign-off's routing items and LVS pass | `runs/08_clock_balance.rst`, signoff `routing`, `lvs` |
 | DRC | no class of error beyond a stock block's | not reported | signoff `drc` (open) |
-| Power and static IR drop | 2.5% per rail | not reported in this pass; power passed in the first | signoff `power`, `ir` (open) |
+| Power and static IR drop | 2.5% per rail | power passes; every IR drop item passes | signoff `power`, `ir` |
 | Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass; 1,880 trunk shapes below M6 away from pins | `tests/audit_rules.tcl` (open) |
 
 ## What is closed and what is open
@@ -60,7 +60,7 @@ target checks; the constraints of both modes; the flow from synthesis through pl
 leaf slew repair and balance, global and detailed routing, the routed extraction, the ECO, fill, the final views
 and the GDS, all from `make finish`; `make signoff`, which runs the flow, the sign-off command and the project's
 own checks. In sign-off: slack and electrical in both modes at every corner, sdc, constrained and exceptions,
-LVS, equivalence, structure, placement, grid, crossings, parasitics and corners.
+LVS, routing, power, IR drop, macros, equivalence, structure, placement, grid, crossings, parasitics and corners.
 
 Open, in `signoff/pending` and `runs/`:
 - Clock skew at SS: 83.0 ps against 80 ps with sign-off's parasitics (61.7 ps at FF passes). The balance works
@@ -68,8 +68,8 @@ Open, in `signoff/pending` and `runs/`:
 - The trunk rule: 1,880 shapes of trunk nets lie below M6 away from their pins, and 52 of the 1,090 trunk nets
   lost the double spacing at global route. The root net from the `clk` pin runs north on M5.
 - Clock slew at TT: 10 of 13,012 clock pins over 60 ps, worst 64.2 ps.
-- Gate simulation, DRC, IR drop, routing, the RTL proof and the run record had not reported when the pass ended.
-  Gate simulation and DRC need hours at this size.
+- Gate simulation, DRC, the RTL proof and the run record had not reported when the pass ended. Gate simulation and
+  DRC need hours at this size.
 - Hold repair adds 10,351 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
 
