@@ -10,8 +10,9 @@ signed-off database without a hand step. Build folder ``build/flow``.
 Diagnosis
 ---------
 
-A register-by-register read of the tree's arrivals at the slow corner, on the tree
-database read afresh with clock wires estimated on M6 and M7, showed:
+The tree step's own slew report and a register-by-register read of the arrivals at
+the slow corner, on the tree database read again with clock wires estimated on M6
+and M7, showed:
 
 * 51 clock pins on 11 leaf nets over 75 ps of slew at the slow corner. The worst
   were the clock pins of banks 5 to 7, hung on a leaf whose driver was 65 to 100 um
@@ -23,10 +24,12 @@ database read afresh with clock wires estimated on M6 and M7, showed:
   clock gates' subtrees.
 
 A first attempt repaired the slew and then balanced in the same session, round by
-round. The timer kept the slews and arrivals of the moved pins from before their
-buffers (a pin at 316 ps read 27 ps once the database was read again), so the rounds
-kept buffering leaves that were already fixed: one such trial added 1,399 buffers in
-its first round and was stopped. A second attempt read the estimate with the
+round. The timer kept the slews of the moved pins from before their buffers
+(the bank 6 and 7 clock pins still read 316 and 283 ps in the next round, while a
+session that read the saved database found a single clock pin over 75 ps), so the
+rounds kept treating pins that were already fixed. The same session's balance,
+aimed at the latest register, added 1,399 buffers in its first round and was
+stopped. A second attempt read the estimate with the
 platform's clock wire figures instead of the tree's M6 and M7 figures, and saw 193
 to 201 ps of skew where the tree saw 150 ps; it was stopped too.
 
