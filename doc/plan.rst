@@ -381,7 +381,7 @@ drives its own S1 and write registers, which keeps the skew between them small.
 Skew at the registers of ``clk`` is held to 80 ps at every corner. ``noc_clk``
 serves only the south band.
 
-The tree builder alone left 134 to 201 ps of skew at the slow corner, since it
+The tree builder left 134 to 157 ps of skew at the slow corner on trials, since it
 balances gated branches of different depth only coarsely and leaves a few pins far
 from their leaf driver. The clock stage therefore has three steps, each reading the
 database afresh:
