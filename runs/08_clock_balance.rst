@@ -133,7 +133,9 @@ whole run started on it::
 
   signoff run signoff/twite_ldc.toml -j 12 --out build/signoff/twite_ldc
 
-Checks reported when the pass ended (the rest had not reported):
+It was stopped after 69 minutes so that the pass could end. Gate simulation,
+mutants, the RTL proof and the DRC deck (6 of 150 windows done) had not reported.
+The checks that had:
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ The picture is the routed and filled database of the second full pass (`build/fl
 clock tree with leaf slew repair and balance, global and detailed routing, the ECO on the routed extraction, fill
 and GDS, with no hand step. Its whole `signoff run` in both modes (`build/signoff/twite_ldc`) passed slack,
 electrical, the constraint checks, LVS, routing, power, IR drop, equivalence and the other checks listed below, but gate simulation, the kit's DRC deck and the
-checks queued behind them had not reported when the pass ended. Every open item stands in `signoff/pending` with
+RTL proof had not reported when the run was stopped after 69 minutes so that the pass could end. Every open item stands in `signoff/pending` with
 its figure and cause.
 
 ## Targets
@@ -47,7 +47,7 @@ commit `7311584`, and the flow of commits `742bf3b` (clock stage) and `8b1a301` 
 | SLVT cells | at most 35% | 5.1% final | `tests/check_targets.tcl` |
 | Clock-gated flops | most flops behind a gate | 95.6% | `tests/check_targets.tcl` |
 | Routing | no open, short or rule break | router: 0 markers after the ECO; sign-off's routing items and LVS pass | `runs/08_clock_balance.rst`, signoff `routing`, `lvs` |
-| DRC | no class of error beyond a stock block's | not reported | signoff `drc` (open) |
+| DRC | no class of error beyond a stock block's | not reported: 6 of 150 windows done when the run was stopped | signoff `drc` (open) |
 | Power and static IR drop | 2.5% per rail | power passes; every IR drop item passes | signoff `power`, `ir` |
 | Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass; 1,880 trunk shapes below M6 away from pins | `tests/audit_rules.tcl` (open) |
 
