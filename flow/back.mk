@@ -1,6 +1,6 @@
 # CLOCK TREE, ROUTING, ECO, FINISHING AND AUDIT
 
-ROUTED_DB ?= $(FLOW_BUILD)/5_eco.odb
+ROUTED_DB ?= $(FLOW_BUILD)/5_hold.odb
 PADDING_LIST ?= $(FLOW_BUILD)/padding_masters.txt
 AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 
@@ -9,7 +9,7 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route extract trunk eco finish audit audit-defects
+.PHONY: cts-tree cts-balance cts grt route extract trunk eco extract-eco eco-hold finish audit audit-defects
 
 # The tree, its leaf slew repair and the balance each read the database afresh, since the timer
 # does not renew the arrivals behind inserted buffers within a session.
@@ -60,20 +60,35 @@ extract: route
 
 eco: $(if $(filter %5_route.spef,$(ECO_SPEF_SLOW)),extract,route)
 	$(call stage,$(FLOW_BUILD)/5_eco.stamp, \
-	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/eco.tcl flow/clock_balance.tcl \
+	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/eco.tcl flow/clock_balance.tcl flow/eco_clock.tcl \
 	  $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),, \
 	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 	  $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_eco.log)
 
-# The final views come from the ECO's database, or from 5_route.odb with ROUTED_DB=build/flow/5_route.odb.
-finish: $(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)
+# The hold ECO reads the first ECO's database with its own extraction, in which the clock buffers
+# that the first ECO added have their wires.
+extract-eco: eco
+	$(call stage,$(FLOW_BUILD)/5_3_extract_eco.stamp, \
+	  $(FLOW_BUILD)/5_eco.odb $(COMMON) flow/extract.tcl,, \
+	  EXTRACT_STAGE=5_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_3_extract_eco.log)
+
+eco-hold: extract-eco
+	$(call stage,$(FLOW_BUILD)/5_hold.stamp, \
+	  $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef $(PADDING_LIST) $(COMMON) flow/eco_hold.tcl,, \
+	  $(OPENROAD_ROUTE) flow/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_hold.log)
+
+# The final views come from the hold ECO's database, or from another routed database named by
+# ROUTED_DB, such as build/flow/5_route.odb.
+ROUTED_STAGE = $(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))
+
+finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \
 	  $(ROUTED_DB) $(COMMON) flow/finish.tcl,, \
 	  ROUTED_DB=$(ROUTED_DB) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log \
 	  && FINISH_CORNER=slow $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_view_slow.log \
 	  && FINISH_CORNER=fast $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_view_fast.log)
 
-audit: $(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)
+audit: $(ROUTED_STAGE)
 	AUDIT_DB=$(ROUTED_DB) PADDING_LIST=$(PADDING_LIST) AUDIT_REPORT=$(FLOW_BUILD)/audit_report.txt \
 	  $(OPENROAD) tests/audit_rules.tcl > $(LOG_DIR)/audit.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/audit_report.txt; exit 1; }
@@ -82,7 +97,7 @@ audit: $(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)
 # Each defect goes into a scratch copy of the routed database, or a padding list of its own, and
 # the audit must then fail with exit status 1 and report the defect by name. The report is read
 # whole, since grep -q would end the pipe early and pipefail would count that as a miss.
-audit-defects: $(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)
+audit-defects: $(ROUTED_STAGE)
 	@mkdir -p $(AUDIT_DEFECTS)
 	@for defect in track trunk padding; do \
 	  DEFECT=$$defect DEFECT_DIR=$(AUDIT_DEFECTS) AUDIT_DB=$(ROUTED_DB) \

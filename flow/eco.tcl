@@ -59,10 +59,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 global_route -start_incremental -allow_congestion
-# Clock pins over 75 ps of slew at the slow corner, with the routed parasitics, get a stronger
-# leaf driver or a buffer at their sinks. repair_design leaves clock nets alone.
+# Clock slew is judged at the typical corner against 60 ps. On the routed leaves that fail it the
+# wire sets the slew, so the slow corner reads only about 6% more, and the ECO repairs every clock
+# pin over 55 ps there. repair_design leaves clock nets alone.
 source flow/clock_balance.tcl
-repair_clock_leaf_slew 75 1 0
+source flow/eco_clock.tcl
+repair_routed_clock_slew 55
 repair_design -slew_margin 10
 
 # Hold keeps 10 ps in hand, since hold inside the block reads a few ps worse at the top.
