@@ -27,8 +27,11 @@ module twite_ldc_tb;
   localparam SHADOW_CUT = 5;
 
   // DESIGN
-  reg          clk;
-  reg          noc_clk;
+  // Both clocks start low by declaration. Gate-level runs start every other variable at a
+  // random value, and a clock that began high would give a falling edge at time 0, before
+  // the run state is cleared.
+  reg          clk = 1'b0;
+  reg          noc_clk = 1'b0;
   reg          rst_n;
   reg          noc_rst_n;
   reg  [127:0] pix_in_tdata;
@@ -820,7 +823,10 @@ module twite_ldc_tb;
   // Both clocks return to their phase at time 0 once every lcm of their periods. A scenario
   // starts at such a point, after the noc_clk edge at NOC_PHASE, so that it sees the same clock
   // edges and draws the same random gaps and stalls as in a run of its own.
+  // The period comes from the plusarg again, since the clock block may not have set clk_period
+  // yet at time 0, and gate-level runs start the bench's variables at random values.
   task automatic wait_for_start;
+    real period_ns;
     longint clk_ps;
     longint noc_ps;
     longint a;
@@ -830,7 +836,9 @@ module twite_ldc_tb;
     longint now_ps;
     longint start_ps;
 
-    clk_ps = longint'(clk_period * 1000.0);
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk_ps = longint'(period_ns * 1000.0);
     noc_ps = longint'(NOC_PERIOD * 1000.0);
     a = clk_ps;
     b = noc_ps;
