@@ -38,6 +38,47 @@ open_stage [file tail $::env(ROUTED_DB)]
 set block [ord::get_db_block]
 set design [$block getName]
 
+# M7 SUPPLY STRAP ENDS
+# pdngen ends an M7 strap flush with the M8 strap that it crosses last, so the outer row of that
+# V7 array has no M7 beyond it, and M7 is no wider than the cut (V7.M7.EN.1). Such an end is
+# extended 20 nm past the array.
+set tech_m7 [[ord::get_db_tech] findLayer M7]
+set margin [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round(0.020 * [$block getDbUnitsPerMicron])}]
+set extended 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set straps {}
+    set arrays {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M7"} { lappend arrays $box }
+      } elseif {[[$box getTechLayer] getName] eq "M7"} {
+        lappend straps $box
+      }
+    }
+    foreach strap $straps {
+      set top [$strap yMax]
+      set bottom [$strap yMin]
+      foreach array $arrays {
+        if {[$array xMax] <= [$strap xMin] || [$array xMin] >= [$strap xMax]} continue
+        if {[$array yMax] > $top - $margin && [$array yMin] < $top} { set top [expr {[$array yMax] + $reach}] }
+        if {[$array yMin] < $bottom + $margin && [$array yMax] > $bottom} { set bottom [expr {[$array yMin] - $reach}] }
+      }
+      if {$top > [$strap yMax]} {
+        odb::dbSBox_create $swire $tech_m7 [$strap xMin] [$strap yMax] [$strap xMax] $top STRIPE
+        incr extended
+      }
+      if {$bottom < [$strap yMin]} {
+        odb::dbSBox_create $swire $tech_m7 [$strap xMin] $bottom [$strap xMax] [$strap yMin] STRIPE
+        incr extended
+      }
+    }
+  }
+}
+puts "M7 supply strap ends extended past their V7 arrays: $extended"
+
 # FILL
 set fill_cells {}
 foreach vt {L R SL} {
