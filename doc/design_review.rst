@@ -169,9 +169,10 @@ named as in the bench run list, and flow runs by the check that covers the findi
 Runs of the budget findings
 ---------------------------
 
-The second full pass (run record ``08_clock_balance.rst``, sign-off out folder
-``build/signoff/twite_ldc``) gave these figures for the findings that a flow run
-covers. The first pass's figures are in ``07_first_signoff.rst``.
+The third pass (run record ``09_routed_clock_repair.rst``, sign-off out folder
+``build/signoff/twite_ldc_r4``) gave these figures for the findings that a flow run
+covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
+``08_clock_balance.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -181,18 +182,22 @@ covers. The first pass's figures are in ``07_first_signoff.rst``.
      - Result
    * - B1
      - Routed audit and DRC of the final database
-     - No block shape touches a reserved M7 track, and 3,970 of the 4,000 M7 trunk
-       segments lie on track index 2 (12 on index 1, 18 on index 3), but 1,880
-       trunk shapes lie below M6 away from their pins. The DRC deck had not
-       finished when the pass ended.
+     - No block shape touches a reserved M7 track, and all 4,067 M7 trunk
+       segments lie on track index 2, but 2,151 trunk shapes on 281 of the
+       1,102 trunk nets lie below M6 away from their pins.
+       The kit's deck finds nothing beyond a stock block's classes on 150 of
+       the 750 windows, after the M7 supply strap ends were extended
+       (``build/signoff/twite_ldc_r4``).
    * - B2
      - SS timing in sign-off
-     - Setup WNS +21.5 ps in func at SS, +97.8 ps at TT, +140.9 ps at FF.
+     - Setup WNS +21.5 ps in func at SS, +97.9 ps at TT, +140.9 ps at FF.
    * - B3
      - FF hold and the cell count after hold repair
-     - Hold +9.9 ps at FF, +15.9 ps at TT and +24.3 ps at SS. 62,586 standard
-       cells (taps, fill and decap aside), of which 10,351 are hold buffers:
-       9,295 from the clock stage, 821 from global route and 235 from the ECO.
+     - Hold +8.3 ps at FF, +15.9 ps at TT and +25.6 ps at SS. 62,687 standard
+       cells (taps, fill and decap aside). The final netlist has 10,452
+       instances named as hold buffers, where the repair logs report 9,295 from
+       the clock stage, 821 from global route, 309 from the ECO and 20 from the
+       hold ECO. The 7 more were not traced.
    * - B4
      - Shift-mode hold at FF in sign-off
-     - +9.9 ps at FF, as in func; shift setup +402.3 ps at SS.
+     - +8.3 ps at FF, as in func; shift setup +402.2 ps at SS.

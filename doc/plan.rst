@@ -394,6 +394,15 @@ database afresh:
   about 15 ps each at its driver;
 * the trunk rule and timing repair.
 
+Leaves are routed on M2 to M5, where the tree's M6 and M7 wire figures don't hold,
+so the ECO repairs clock slew once more on the routed extraction. Clock slew is
+judged at TT against 60 ps, and on a wire-bound leaf SS reads only about 6% more,
+so every clock pin over 55 ps at SS is repaired. Far registers move to a nearer
+leaf of their gate. Other slow pins get a buffer fed from the leaf driver's input
+net, next to the driver in the tree, so that they keep the arrival of their
+neighbours. A second ECO then repairs hold on the extraction of the first one's
+routing, since the first repaired hold before its new clock buffers had wires.
+
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire
 does not fit between reserved M7 tracks. M7 trunks use tracks of index 2 mod 4, so

@@ -208,3 +208,23 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 15,310 after the first pass, then 1,630, 644, 6, 1, 1 and 0
      - 33,827
      - ``08_clock_balance.rst``
+   * - ECO with routed clock slew repair, from the detailed route above
+     - 2
+     - ECO on the routed extraction
+     - +21.5 (own extraction)
+     - 0
+     - +22.1 (FF -1.6, own extraction)
+     - 
+     - 954 after the first pass, then 17, 11 and 0
+     - 
+     - ``09_routed_clock_repair.rst``
+   * - hold ECO on that ECO's extraction, then fill and the M7 strap ends
+     - 2
+     - final database and GDS
+     - +21.5 (sign-off)
+     - 0
+     - +25.6 (FF +8.3, sign-off)
+     - 
+     - 30 after the first pass, then 1 and 0
+     - 10,206 (sign-off's cell area)
+     - ``09_routed_clock_repair.rst``

@@ -9,69 +9,70 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed and filled database of the second full pass (`build/flow/6_final.odb`, drawn by
+The picture is the routed and filled database of the third pass (`build/flow/6_final.odb`, drawn by
 `flow/image.tcl` at a width of 700 pixels).
 
-**The block is not signed off.** The second full pass rebuilt the design from the frozen RTL with `make finish`:
-clock tree with leaf slew repair and balance, global and detailed routing, the ECO on the routed extraction, fill
-and GDS, with no hand step. Its whole `signoff run` in both modes (`build/signoff/twite_ldc`) passed slack,
-electrical, the constraint checks, LVS, routing, power, IR drop, equivalence and the other checks listed below, but gate simulation, the kit's DRC deck and the
-RTL proof had not reported when the run was stopped after 69 minutes so that the pass could end. Every open item stands in `signoff/pending` with
-its figure and cause.
+**Sign-off passes, and one manufacturability rule is still open.** The third pass repaired clock slew and skew
+on the routed design, added a hold ECO, extended the M7 supply strap ends and removed a time-0 race from the
+testbench. The whole run `signoff run signoff/twite_ldc.toml -j 11 --record --out build/signoff/twite_ldc_r4` on
+the final database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge). The project's own audit of the routed database still fails the trunk rule, so the
+block does not yet meet every requirement. That item stands in `signoff/pending`.
 
 ## Targets
 
 Figures come from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
-commit `7311584`, and the flow of commits `742bf3b` (clock stage) and `8b1a301` (extraction and ECO), built by
-`make finish` in `build/flow`. Sign-off figures are from the whole run `signoff run signoff/twite_ldc.toml -j 12
---out build/signoff/twite_ldc` on that database, as far as it had reported. The run records are in `runs/`
-(`08_clock_balance.rst` for this pass).
+commit `7311584`, and the flow of commits `742bf3b` (clock stage), `8b1a301` (extraction and ECO), `b9efc9c` (routed clock repair
+and the hold ECO) and `dd72190` (M7 strap ends), built by `make finish` in `build/flow`, with the bench of commit
+`da3b3b5` for gate simulation. Sign-off figures are from the whole run named above, on that database, whose
+figures are in `runs/signoff.csv` (written by `signoff run --record`). The own checks ran on the same database
+with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | at least 710 output samples per 1,000 cycles | 998 | bench `workload` (signoff `bench`) |
 | Bench | every run passes | 8 of 8 runs, 17 scenarios | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (first pass; CI) | signoff `mutants` |
-| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 62,586 final with 10,351 hold buffers (taps, fill and decap aside) | `runs/08_clock_balance.rst`, `tests/check_targets.tcl` |
-| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +21.5 ps at SS, +97.8 ps at TT, +140.9 ps at FF | signoff `slack` |
-| Hold | 8 ps uncertainty, every corner | +24.3 ps at SS, +15.9 ps at TT, +9.9 ps at FF | signoff `slack` |
-| Shift mode | 100 MHz, hold at every corner | setup +402.3 ps at SS, hold as func | signoff `slack` |
-| Clock skew at `clk` registers | 80 ps | 83.0 ps at SS, 61.7 ps at FF (sign-off's parasitics) | `tests/check_targets.tcl` (open) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
+| Gate simulation | the bench on the synthesised and final netlists | every run passes from three random starts and from all ones, on both netlists | signoff `gatesim` |
+| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 62,687 final with 10,452 hold buffers (taps, fill and decap aside) | `runs/09_routed_clock_repair.rst`, `tests/check_targets.tcl` |
+| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +21.5 ps at SS, +97.9 ps at TT, +140.9 ps at FF | signoff `slack` |
+| Hold | 8 ps uncertainty, every corner | +25.6 ps at SS, +15.9 ps at TT, +8.3 ps at FF | signoff `slack` |
+| Shift mode | 100 MHz, hold at every corner | setup +402.2 ps at SS, hold as func | signoff `slack` |
+| Clock skew at `clk` registers | 80 ps | 77.9 ps at SS, 57.4 ps at FF (sign-off's parasitics) | `tests/check_targets.tcl` |
 | NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/08_clock_balance.rst` |
 | Port budgets | 500 ps in, 450 ps out, 550 ps status | met in func; in shift at 25% of the period, the output FIFO ports excepted | signoff `slack`, `sdc` |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT | Liberty's limits met; 10 of 13,012 clock pins over 60 ps at TT, worst 64.2 ps (first pass: 79, worst 278 ps) | signoff `electrical`, `clocks` (open) |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | met; worst clock pin 50.6 ps at TT | signoff `electrical`, `clocks` |
 | Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the final database | `tests/check_targets.tcl`, `make scan-shift` |
 | Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um | `tests/check_floorplan.tcl` |
 | Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
 | SLVT cells | at most 35% | 5.1% final | `tests/check_targets.tcl` |
 | Clock-gated flops | most flops behind a gate | 95.6% | `tests/check_targets.tcl` |
-| Routing | no open, short or rule break | router: 0 markers after the ECO; sign-off's routing items and LVS pass | `runs/08_clock_balance.rst`, signoff `routing`, `lvs` |
-| DRC | no class of error beyond a stock block's | not reported: 6 of 150 windows done when the run was stopped | signoff `drc` (open) |
-| Power and static IR drop | 2.5% per rail | power passes; every IR drop item passes | signoff `power`, `ir` |
-| Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass; 1,880 trunk shapes below M6 away from pins | `tests/audit_rules.tcl` (open) |
+| Routing | no open, short or rule break | router: 0 markers after the hold ECO; sign-off's routing items and LVS pass | `runs/09_routed_clock_repair.rst`, signoff `routing`, `lvs` |
+| DRC | no class of error beyond a stock block's | 0 markers beyond a stock block's classes on 150 of the 750 windows | signoff `drc` |
+| Power and static IR drop | 2.5% per rail | 95.7 mW; drop 1.28% on VDD, 1.12% on VSS | signoff `power`, `ir` |
+| Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass, every M7 trunk segment on track index 2; 2,151 trunk shapes below M6 away from pins, 8 trunk nets that drive nothing | `tests/audit_rules.tcl` (open) |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review table; the RTL, frozen at `f32ece4`; the reference
 model and its vectors; the self-checking bench with coverage and mutants in CI; the four-state reset simulation
-(`make xprop`); the gate-level scan shift simulation, now on the final database (`make scan-shift`); the own
-target checks; the constraints of both modes; the flow from synthesis through placement, the clock stage with
-leaf slew repair and balance, global and detailed routing, the routed extraction, the ECO, fill, the final views
-and the GDS, all from `make finish`; `make signoff`, which runs the flow, the sign-off command and the project's
-own checks. In sign-off: slack and electrical in both modes at every corner, sdc, constrained and exceptions,
-LVS, routing, power, IR drop, macros, equivalence, structure, placement, grid, crossings, parasitics and corners.
+(`make xprop`); the gate-level scan shift simulation on the final database (`make scan-shift`); the own target
+checks, skew included; the constraints of both modes; the flow from synthesis through placement, the clock stage
+with leaf slew repair and balance, global and detailed routing, the routed extraction, the ECO with routed clock
+slew repair, the hold ECO, fill, the final views and the GDS, all from `make finish`; `make signoff`, which runs
+the flow, the sign-off command and the project's own checks. In sign-off every check passes in both modes at every corner.
 
 Open, in `signoff/pending` and `runs/`:
-- Clock skew at SS: 83.0 ps against 80 ps with sign-off's parasitics (61.7 ps at FF passes). The balance works
-  on the placement estimate, and the ECO moved leaves and pins after it.
-- The trunk rule: 1,880 shapes of trunk nets lie below M6 away from their pins, and 52 of the 1,090 trunk nets
-  lost the double spacing at global route. The root net from the `clk` pin runs north on M5.
-- Clock slew at TT: 10 of 13,012 clock pins over 60 ps, worst 64.2 ps.
-- Gate simulation, DRC, the RTL proof and the run record had not reported when the pass ended. Gate simulation and
-  DRC need hours at this size.
-- Hold repair adds 10,351 buffers, most of them on scan inputs, where the direct path from a neighbour's output
+- The trunk rule: 2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
+  25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. 52 of the trunk nets lost the
+  double spacing at global route. The audit also lists 8 former leaf drivers whose registers the ECO moved to
+  other leaves, so that they drive nothing and have no wires.
+- Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
+- Five of the eight bank clock pins hang on a buffer of their own rather than on a leaf of their S1 registers,
+  after the balance chains and the slew repair; their arrivals lie 84 ps before to 68 ps after the mean of those
+  registers at SS (`tests/check_targets.tcl`, notes `macro_clocks`). Sign-off's slack passes with them.
 
 ## Building and testing
 
@@ -89,9 +90,10 @@ line that counts the steps that passed and failed.
 `make signoff` runs the flow to GDS, the whole `signoff run` in both modes, and the project's own checks: the
 four-state reset simulation, the scan shift simulation, the routed audit, the floorplan and target checks, each
 with its bad-input run that must fail. A whole run takes hours, mostly gate simulation and DRC. Other targets:
-`make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `finish`, `trunk`,
-`audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO stage on its own extraction of the routed
-database and writes the final views from the ECO's database. A stage runs again when the content of its inputs
+`make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `extract-eco`,
+`eco-hold`, `finish`, `trunk`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
+extraction of the routed database, then the hold ECO on the extraction of the ECO's routing, and writes the final
+views from the hold ECO's database. A stage runs again when the content of its inputs
 changes.
 
 | Folder | Contents |
