@@ -195,6 +195,95 @@ if {[catch {
   note "  [expr {[dict exists $failures trunk] ? "[dict get $failures trunk] shapes break the rule" : "pass"}]"
   note ""
 
+  # RULE 1B, TRUNK SPACING
+  # A trunk net's metal on M6 and M7, wires and via pads alike, keeps the trunk rule's double
+  # spacing from the metal of every other net on the same layer: signal wires and their vias,
+  # special wires and their vias, and ports. The distance between two boxes is the Euclidean
+  # distance between their nearest edges or corners; boxes that touch or overlap are at 0.
+  set spacing [expr {2 * [[$tech findLayer M6] getSpacing]}]
+  if {[[$tech findLayer M7] getSpacing] * 2 != $spacing} { error "M6 and M7 have different minimum spacings" }
+  note "Rule 1b: trunk metal on M6 and M7 at least [um $spacing] um (twice the minimum spacing) from other nets' metal"
+  set bin [expr {2 * $dbu}]
+  set bins {}
+  proc add_to_bins {key owner layer xlo ylo xhi yhi} {
+    upvar 1 bins bins bin bin
+    for {set bx [expr {$xlo / $bin}]} {$bx <= $xhi / $bin} {incr bx} {
+      for {set by [expr {$ylo / $bin}]} {$by <= $yhi / $bin} {incr by} {
+        dict lappend bins "$layer $bx $by" [list $owner $xlo $ylo $xhi $yhi]
+      }
+    }
+  }
+  set m6 [$tech findLayer M6]
+  set trunk_boxes {}
+  set other_boxes 0
+  foreach net [$block getNets] {
+    set owner [$net getId]
+    set is_trunk [dict exists $upper $net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      wire_shapes $wire {
+        if {$layer ne $m6 && $layer ne $m7} continue
+        add_to_bins bins $owner [$layer getName] $xlo $ylo $xhi $yhi
+        if {$is_trunk} {
+          lappend trunk_boxes [list $net [$layer getName] $xlo $ylo $xhi $yhi]
+        } else {
+          incr other_boxes
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        foreach box [shape_boxes $sbox] {
+          lassign $box layer xlo ylo xhi yhi
+          if {$layer ne $m6 && $layer ne $m7} continue
+          add_to_bins bins $owner [$layer getName] $xlo $ylo $xhi $yhi
+          incr other_boxes
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne $m6 && $layer ne $m7} continue
+          add_to_bins bins $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr other_boxes
+        }
+      }
+    }
+  }
+  set close_nets {}
+  foreach trunk_box $trunk_boxes {
+    lassign $trunk_box net layer xlo ylo xhi yhi
+    set owner [$net getId]
+    set nearest ""
+    for {set bx [expr {($xlo - $spacing) / $bin}]} {$bx <= ($xhi + $spacing) / $bin} {incr bx} {
+      for {set by [expr {($ylo - $spacing) / $bin}]} {$by <= ($yhi + $spacing) / $bin} {incr by} {
+        if {![dict exists $bins "$layer $bx $by"]} continue
+        foreach other [dict get $bins "$layer $bx $by"] {
+          lassign $other other_owner oxlo oylo oxhi oyhi
+          if {$other_owner == $owner} continue
+          set dx [expr {max(0, $oxlo - $xhi, $xlo - $oxhi)}]
+          set dy [expr {max(0, $oylo - $yhi, $ylo - $oyhi)}]
+          set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+          if {$distance < $spacing && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+            set nearest [list $distance $other_owner]
+          }
+        }
+      }
+    }
+    if {$nearest ne ""} {
+      lassign $nearest distance other_owner
+      dict set close_nets $net 1
+      fail trunk_spacing "[$net getName] has $layer at ([um $xlo] [um $ylo]) ([um $xhi] [um $yhi]),\
+ [format %.3f [expr {$distance / $dbu}]] um from [[odb::dbNet_getNet $block $other_owner] getName]"
+    }
+  }
+  note "  [llength $trunk_boxes] trunk boxes on M6 and M7 against $other_boxes boxes of other nets"
+  note "  [expr {[dict exists $failures trunk_spacing] ? "[dict get $failures trunk_spacing] trunk boxes on\
+ [dict size $close_nets] nets break the rule" : "pass"}]"
+  note ""
+
   # RULE 2, PADDING
   note "Rule 2: one free site on each side of every instance of a listed master"
   if {![file exists $padding_file]} { error "padding list $padding_file does not exist" }

@@ -70,6 +70,42 @@ switch $::env(DEFECT) {
     mark "[$net getName] has M3 at ([format %.3f [expr {($x - [$m3 getWidth] / 2) / double($dbu)}]]"
     write_db $out/trunk.odb
   }
+  spacing {
+    # A signal net that is not a clock net gets a 1 um M6 wire beside the middle of the longest
+    # horizontal M6 segment of a trunk net, one minimum spacing from its edge, where the trunk rule
+    # wants two.
+    set m6 [$tech findLayer M6]
+    set best {}
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia] || [$shape getTechLayer] ne $m6} continue
+          if {$best eq "" || [$shape getDX] > [lindex $best 0]} {
+            set best [list [$shape getDX] $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    if {$best eq ""} { error "no trunk net is routed on M6" }
+    lassign $best length net xlo ylo xhi yhi
+    foreach other [$block getNets] {
+      if {[$other getSigType] eq "SIGNAL" && [$other getNonDefaultRule] eq "NULL" && [$other getWire] ne "NULL"} break
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($xlo + $xhi) / 2}]
+    # The centre line lies one minimum spacing and half a minimum width above the trunk's top edge.
+    set y [expr {$yhi + [$m6 getSpacing] + [$m6 getWidth] / 2}]
+    add_segment $other $m6 [expr {$x - $dbu / 2}] $y [expr {$x + $dbu / 2}] $y
+    puts "Defect: [$other getName] drawn on M6 at y [expr {$y / double($dbu)}] um, beside [$net getName]"
+    mark "[format %.3f [expr {[$m6 getSpacing] / double($dbu)}]] um from [$other getName]"
+    write_db $out/spacing.odb
+  }
   padding {
     # The logic master with the most instances is listed alone, and many of its instances abut.
     # Taps, fill and decap have no signal pin, and the audit passes over them.
