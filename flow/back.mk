@@ -40,14 +40,6 @@ route: grt
 	  $(FLOW_BUILD)/5_1_grt.odb $(PADDING_LIST) $(COMMON) flow/route.tcl flow/rule_padding.tcl,, \
 	  $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log)
 
-# Each trunk net with lower-layer wire away from its pins is routed again, up to three rounds.
-# On the full design its first round rerouted 239 nets, rose from 0 to 915 markers and still
-# had 442 after its second pass when it was stopped, so the final views come from 5_route.odb.
-trunk: route
-	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \
-	  $(FLOW_BUILD)/5_route.odb $(PADDING_LIST) $(COMMON) flow/trunk_repair.tcl flow/rule_padding.tcl,, \
-	  $(OPENROAD_ROUTE) flow/trunk_repair.tcl 2>&1 | tee $(LOG_DIR)/5_trunk.log)
-
 # The ECO reads the routed database's own extraction, or sign-off's parasitics when ECO_SPEF_SLOW
 # and ECO_SPEF_FAST name them.
 ECO_SPEF_SLOW ?= $(FLOW_BUILD)/5_route.spef
@@ -77,9 +69,22 @@ eco-hold: extract-eco
 	  $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef $(PADDING_LIST) $(COMMON) flow/eco_hold.tcl,, \
 	  $(OPENROAD_ROUTE) flow/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_hold.log)
 
+# The trunk nets are routed again after the hold ECO, with every other net held as fixed metal
+# and M2 to M5 closed to them away from the trunk pins (flow/trunk_route.tcl). Pin access runs in
+# a session of its own first. On the third pass's database the route reached 0 markers, but the
+# other trunk nets' pin holes let a trunk net use M4 and M5 through them, and the audit found
+# 5,896 failing shapes where the hold ECO's database has 2,159. The final views therefore stay
+# on the hold ECO's database; ROUTED_DB=build/flow/5_trunk.odb takes this stage's instead.
+trunk: eco-hold
+	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \
+	  $(FLOW_BUILD)/5_hold.odb $(PADDING_LIST) $(COMMON) flow/trunk_route.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl,, \
+	  TRUNK_STEP=access $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/5_trunk_access.log \
+	  && TRUNK_STEP=route $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/5_trunk.log)
+
 # The final views come from the hold ECO's database, or from another routed database named by
-# ROUTED_DB, such as build/flow/5_route.odb.
-ROUTED_STAGE = $(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))
+# ROUTED_DB, such as build/flow/5_trunk.odb.
+ROUTED_STAGE = $(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \
@@ -99,7 +104,7 @@ audit: $(ROUTED_STAGE)
 # whole, since grep -q would end the pipe early and pipefail would count that as a miss.
 audit-defects: $(ROUTED_STAGE)
 	@mkdir -p $(AUDIT_DEFECTS)
-	@for defect in track trunk padding; do \
+	@for defect in track trunk spacing padding; do \
 	  DEFECT=$$defect DEFECT_DIR=$(AUDIT_DEFECTS) AUDIT_DB=$(ROUTED_DB) \
 	    $(OPENROAD) tests/cases/audit_defects.tcl > $(AUDIT_DEFECTS)/$$defect.log 2>&1 \
 	    || { tail -n 20 $(AUDIT_DEFECTS)/$$defect.log; exit 1; }; \

@@ -228,3 +228,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 30 after the first pass, then 1 and 0
      - 10,206 (sign-off's cell area)
      - ``09_routed_clock_repair.rst``
+   * - trunk nets routed alone, the other nets held and M2 to M5 closed away from
+       trunk pins, from the hold ECO's database (not taken into the final views)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 0
+     - 2,209, then 32, 15, 7, 7 and 0
+     - 
+     - ``10_trunk_route.rst``
