@@ -184,10 +184,14 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
      - Routed audit and DRC of the final database
      - No block shape touches a reserved M7 track, and all 4,067 M7 trunk
        segments lie on track index 2, but 2,151 trunk shapes on 281 of the
-       1,102 trunk nets lie below M6 away from their pins.
+       1,102 trunk nets lie below M6 away from their pins. Trunk metal on M6
+       and M7 keeps twice the minimum spacing from every other net (audit rule
+       1b, 12,700 trunk boxes). Routing the trunk nets alone with the lower
+       layers closed away from trunk pins left 5,896 failing shapes
+       (``10_trunk_route.rst``), so the rule stays open after three attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
        the 750 windows, after the M7 supply strap ends were extended
-       (``build/signoff/twite_ldc_r4``).
+       (``build/signoff/twite_ldc_r4``, and again in ``build/signoff/twite_ldc_r5``).
    * - B2
      - SS timing in sign-off
      - Setup WNS +21.5 ps in func at SS, +97.9 ps at TT, +140.9 ps at FF.

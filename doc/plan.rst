@@ -403,6 +403,14 @@ net, next to the driver in the tree, so that they keep the arrival of their
 neighbours. A second ECO then repairs hold on the extraction of the first one's
 routing, since the first repaired hold before its new clock buffers had wires.
 
+The detailed router treats its guides as a preference, so trunk nets routed with
+the rest pick up M5 jogs and lower-layer detours. A stage after the hold ECO
+(``make trunk``) routes the trunk nets alone, with every other net held as fixed
+metal and M2 to M5 closed except within 0.95 um of each trunk pin. The holes are
+open to every trunk net, and the router used them as lanes, so that stage left more
+lower-layer trunk wire than the full route, and the final views keep the hold ECO's
+database (run record ``10_trunk_route.rst``).
+
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire
 does not fit between reserved M7 tracks. M7 trunks use tracks of index 2 mod 4, so

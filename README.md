@@ -12,12 +12,16 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 The picture is the routed and filled database of the third pass (`build/flow/6_final.odb`, drawn by
 `flow/image.tcl` at a width of 700 pixels).
 
-**Sign-off passes, and one manufacturability rule is still open.** The third pass repaired clock slew and skew
-on the routed design, added a hold ECO, extended the M7 supply strap ends and removed a time-0 race from the
-testbench. The whole run `signoff run signoff/twite_ldc.toml -j 11 --record --out build/signoff/twite_ldc_r4` on
-the final database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge). The project's own audit of the routed database still fails the trunk rule, so the
-block does not yet meet every requirement. That item stands in `signoff/pending`.
+**Sign-off passes, and one manufacturability rule is open after three attempts.** The third pass repaired clock
+slew and skew on the routed design, added a hold ECO, extended the M7 supply strap ends and removed a time-0 race
+from the testbench. The whole run `signoff run signoff/twite_ldc.toml -j 11 --record --out build/signoff/twite_ldc_r4`
+on the final database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge), and the whole run `signoff run signoff/twite_ldc.toml -j 6 --out
+build/signoff/twite_ldc_r5` on the same database, which compared its figures with `runs/signoff.csv`, ended with
+SIGNOFF PASS (29 checks passed, record among them). The project's own audit of the routed database still fails
+the trunk rule: a third attempt, which routed the trunk nets alone with the other nets held, missed it too
+(`runs/10_trunk_route.rst`). The block therefore does not meet every requirement, and the rule stands in
+`signoff/pending` with the best figure of the three attempts.
 
 ## Targets
 
@@ -26,7 +30,9 @@ commit `7311584`, and the flow of commits `742bf3b` (clock stage), `8b1a301` (ex
 and the hold ECO) and `dd72190` (M7 strap ends), built by `make finish` in `build/flow`, with the bench of commit
 `da3b3b5` for gate simulation. Sign-off figures are from the whole run named above, on that database, whose
 figures are in `runs/signoff.csv` (written by `signoff run --record`). The own checks ran on the same database
-with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass).
+with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass, and
+`10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`). The audit's trunk
+spacing rule (1b) was added at commit `57c0484` and ran on the same database.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -51,7 +57,7 @@ with that run's parasitics. The run records are in `runs/` (`09_routed_clock_rep
 | Routing | no open, short or rule break | router: 0 markers after the hold ECO; sign-off's routing items and LVS pass | `runs/09_routed_clock_repair.rst`, signoff `routing`, `lvs` |
 | DRC | no class of error beyond a stock block's | 0 markers beyond a stock block's classes on 150 of the 750 windows | signoff `drc` |
 | Power and static IR drop | 2.5% per rail | 95.7 mW; drop 1.28% on VDD, 1.12% on VSS | signoff `power`, `ir` |
-| Manufacturability rules | trunks on M6/M7, padding, reserved M7 tracks | reserved tracks and padding pass, every M7 trunk segment on track index 2; 2,151 trunk shapes below M6 away from pins, 8 trunk nets that drive nothing | `tests/audit_rules.tcl` (open) |
+| Manufacturability rules | trunks on M6/M7 at minimum width and double spacing, padding, reserved M7 tracks | reserved tracks and padding pass, every M7 trunk segment on track index 2, trunk spacing passes (12,700 trunk boxes at 0.064 um or more from other nets); 2,151 trunk shapes below M6 away from pins, 8 trunk nets that drive nothing | `tests/audit_rules.tcl` (open) |
 
 ## What is closed and what is open
 
@@ -65,9 +71,16 @@ the flow, the sign-off command and the project's own checks. In sign-off every c
 
 Open, in `signoff/pending` and `runs/`:
 - The trunk rule: 2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
-  25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. 52 of the trunk nets lost the
-  double spacing at global route. The audit also lists 8 former leaf drivers whose registers the ECO moved to
-  other leaves, so that they drive nothing and have no wires.
+  25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. The audit also lists 8 former
+  leaf drivers whose registers the ECO moved to other leaves, so that they drive nothing and have no wires.
+  Three attempts missed the rule: global routing with the clock nets held to M6 and M7, rerouting the offending
+  nets among the others, and `make trunk`, which routes the trunk nets alone with every other net held and M2 to
+  M5 closed away from trunk pins. The last reached 0 router markers but 5,896 failing shapes, because a hole
+  around one net's pin is open to every trunk net and the router used the holes as lanes. What limits the rule is
+  that OpenROAD's detailed router has no layer range per net, and reads the global router's clock layer range only
+  through guides, which it may leave. The double spacing,
+  which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
+  spacing rule passes.
 - Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
 - Five of the eight bank clock pins hang on a buffer of their own rather than on a leaf of their S1 registers,
@@ -93,7 +106,8 @@ with its bad-input run that must fail. A whole run takes hours, mostly gate simu
 `make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `extract-eco`,
 `eco-hold`, `finish`, `trunk`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
 extraction of the routed database, then the hold ECO on the extraction of the ECO's routing, and writes the final
-views from the hold ECO's database. A stage runs again when the content of its inputs
+views from the hold ECO's database. `make trunk` routes the trunk nets again from the hold ECO's database
+(`runs/10_trunk_route.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb` takes its database instead. A stage runs again when the content of its inputs
 changes.
 
 | Folder | Contents |
