@@ -25,17 +25,18 @@ Three causes:
 
 * Global routing left 30 of the 1,090 trunk nets with guides longer than 0.6 um
   below M6, the root net ``clk`` among them (73 um of M5 guide in
-  ``build/flow/route.guide``). 18 of the 30 were among the nets whose trunk rule
+  ``build/flow/route.guide``). 22 of the 30 were among the nets whose trunk rule
   the router disabled (GRT-0273); the others were not.
-* The detailed router treats guides as a preference. Where a track on M6 must
-  change, it jogs through V5 and a short M5 segment rather than through M7: most of
-  the 1,691 shapes under 0.2 um are such jogs.
-* Access paths to pins reach 1 to 2.5 um on M2 to M4 before they rise, beyond the
-  1 um that the audit counts as pin access (100 nets have exactly one such shape).
+* The detailed router treats guides as a preference. Short shapes that were
+  looked at are jogs between M6 tracks through two V5 cuts and an M5 piece of about
+  0.15 um, where the rule wants M7 (``clknet_0_clk`` at x = 104.88 um, y = 52.3 um).
+* 100 nets fail on exactly one shape. The 20 of them that were listed are M2 to M5
+  segments of about 1 to 2.5 um next to a pin, access paths that run beyond the
+  1 um that the audit counts as pin access before they rise.
 
 Rerouting among movable neighbours (the second attempt) let the router move the
-neighbours as well and did not converge. Neither router takes a per-net layer
-limit that the detailed router obeys.
+neighbours as well and did not converge. The detailed router has no layer range
+per net; it sees the global router's clock layer range only through the guides.
 
 Fix
 ---
@@ -80,9 +81,9 @@ sixth ran through:
      - removal repeated until no trunk net is left without a load
    * - 3
      - detailed routing reached 0 markers, then crashed in its write-back of
-       access points (``dbITerm::setAccessPoint``). ``pin_access`` alone crashed
-       the same way whether or not instances were removed or obstructions drawn,
-       as long as the held nets were special.
+       access points (``dbITerm::setAccessPoint``). ``pin_access`` alone, in test
+       sessions, crashed with the held nets special, with or without the removal
+       and with or without the obstructions; with no net held it ran through.
      - pin access before the nets are held
    * - 4
      - with pin access in the same session, the router kept its own copy of the
