@@ -28,8 +28,8 @@ the trunk rule: a third attempt, which routed the trunk nets alone with the othe
 Figures come from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
 commit `7311584`, and the flow of commits `742bf3b` (clock stage), `8b1a301` (extraction and ECO), `b9efc9c` (routed clock repair
 and the hold ECO) and `dd72190` (M7 strap ends), built by `make finish` in `build/flow`, with the bench of commit
-`da3b3b5` for gate simulation. Sign-off figures are from the whole run named above, on that database, whose
-figures are in `runs/signoff.csv` (written by `signoff run --record`). The own checks ran on the same database
+`da3b3b5` for gate simulation. Sign-off figures are from the two whole runs named above, on that database, which gave
+the same figures; they are in `runs/signoff.csv` (written by the first, with `--record`, and compared by the second). The own checks ran on the same database
 with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass, and
 `10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`). The audit's trunk
 spacing rule (1b) was added at commit `57c0484` and ran on the same database.
