@@ -135,9 +135,11 @@ net, so the hole around one trunk net's pin is open to all of them. Clock buffer
 stand close together, their holes overlap into lanes, and the router took M4 and
 M5 through them: the 8 um of ``clk`` on M5 above crosses the hole of an input pin of
 ``clkbuf_3_2__f_u_mesh_interp.u_mesh_fifo.g_entry[7].entry_clk``, which is on
-another net. Holes that open only to their own net would need the trunk nets
-routed in groups whose holes don't meet, or a router that takes a layer range per
-net; neither was tried.
+another net. Counted on ``5_trunk.odb``, 3,739 of the 3,975 holes overlap a hole of another
+trunk net; the input and output pins of one clock buffer already lie within 1 um of
+each other. Holes that open only to their own net would need the trunk nets routed
+in groups whose holes don't meet, or a router that takes a layer range per net;
+neither was tried.
 
 The double spacing holds on both databases. The audit's new rule 1b measures, for
 every M6 and M7 box of a trunk net, the distance to the nearest box of another net
