@@ -69,18 +69,22 @@ eco-hold: extract-eco
 	  $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef $(PADDING_LIST) $(COMMON) flow/eco_hold.tcl,, \
 	  $(OPENROAD_ROUTE) flow/eco_hold.tcl 2>&1 | tee $(LOG_DIR)/5_hold.log)
 
-# The trunk nets are routed again after the hold ECO, with every other net held as fixed metal
-# and M2 to M5 closed to them away from the trunk pins (flow/trunk_route.tcl). Pin access runs in
-# a session of its own first. On the third pass's database the route reached 0 markers, but the
-# other trunk nets' pin holes let a trunk net use M4 and M5 through them, and the audit found
-# 5,896 failing shapes where the hold ECO's database has 2,159. The final views therefore stay
-# on the hold ECO's database; ROUTED_DB=build/flow/5_trunk.odb takes this stage's instead.
+# The trunk nets that break the trunk rule after the hold ECO are routed again, with every other
+# net held as fixed metal and M2 to M5, and V5 away from one cut site a pin, closed to them
+# (flow/trunk_route.tcl). Pin access runs in a session of its own first, and each pass routes the
+# nets that the pass before left breaking the rule or with router markers. The fourth attempt at
+# the rule (runs/11_trunk_holes.rst) left router markers, so the final views stay on the hold
+# ECO's database; ROUTED_DB=build/flow/5_trunk.odb takes this stage's instead.
+TRUNK_PASSES := 1 2
+
 trunk: eco-hold
 	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \
 	  $(FLOW_BUILD)/5_hold.odb $(PADDING_LIST) $(COMMON) flow/trunk_route.tcl flow/clock_common.tcl \
-	  flow/rule_padding.tcl,, \
+	  flow/rule_padding.tcl,$(TRUNK_PASSES), \
 	  TRUNK_STEP=access $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/5_trunk_access.log \
-	  && TRUNK_STEP=route $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/5_trunk.log)
+	  $(foreach pass,$(TRUNK_PASSES),&& TRUNK_STEP=route TRUNK_PASS=$(pass) $(OPENROAD_ROUTE) flow/trunk_route.tcl \
+	    2>&1 | tee $(LOG_DIR)/5_trunk_pass$(pass).log) \
+	  && cp $(FLOW_BUILD)/5_trunk_pass$(lastword $(TRUNK_PASSES)).odb $(FLOW_BUILD)/5_trunk.odb)
 
 # The final views come from the hold ECO's database, or from another routed database named by
 # ROUTED_DB, such as build/flow/5_trunk.odb.
