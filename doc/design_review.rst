@@ -188,7 +188,10 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        and M7 keeps twice the minimum spacing from every other net (audit rule
        1b, 12,700 trunk boxes). Routing the trunk nets alone with the lower
        layers closed away from trunk pins left 5,896 failing shapes
-       (``10_trunk_route.rst``), so the rule stays open after three attempts.
+       (``10_trunk_route.rst``); routing only the offending nets, with the
+       holes cut apart and one V5 site a pin, left 262 shapes but also router
+       markers (``11_trunk_holes.rst``). The rule stays open after four
+       attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
        the 750 windows, after the M7 supply strap ends were extended
        (``build/signoff/twite_ldc_r4``, and again in ``build/signoff/twite_ldc_r5``).

@@ -405,11 +405,15 @@ routing, since the first repaired hold before its new clock buffers had wires.
 
 The detailed router treats its guides as a preference, so trunk nets routed with
 the rest pick up M5 jogs and lower-layer detours. A stage after the hold ECO
-(``make trunk``) routes the trunk nets alone, with every other net held as fixed
-metal and M2 to M5 closed except within 0.95 um of each trunk pin. The holes are
-open to every trunk net, and the router used them as lanes, so that stage left more
-lower-layer trunk wire than the full route, and the final views keep the hold ECO's
-database (run record ``10_trunk_route.rst``).
+(``make trunk``) routes again only the trunk nets that break the trunk rule, with
+every other net held as fixed metal and M2 to M5 closed except within 0.95 um of
+each of their pins. Holes of different nets are cut apart, and V5 is open only at
+one cut site over each pin, so that a net can't drop into another net's hole and
+climb out again. Routing every trunk net through shared holes left more lower-layer
+trunk wire than the full route (run record ``10_trunk_route.rst``); the cut holes
+cut the offending shapes by four fifths, but left router markers where trunk pads
+sit between the M6 supply straps of the south rows (run record
+``11_trunk_holes.rst``). The final views therefore keep the hold ECO's database.
 
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire

@@ -74,8 +74,10 @@ eco-hold: extract-eco
 # (flow/trunk_route.tcl). Pin access runs in a session of its own first, and each pass routes the
 # nets that the pass before left breaking the rule or with router markers. The fourth attempt at
 # the rule (runs/11_trunk_holes.rst) left router markers, so the final views stay on the hold
-# ECO's database; ROUTED_DB=build/flow/5_trunk.odb takes this stage's instead.
-TRUNK_PASSES := 1 2
+# ECO's database; ROUTED_DB=build/flow/5_trunk.odb takes this stage's instead. A second pass
+# (TRUNK_PASSES="1 2"), which routed the nets beside the first pass's markers too, had more than
+# twice its markers after six rounds and was stopped, so the stage runs one pass.
+TRUNK_PASSES := 1
 
 trunk: eco-hold
 	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \

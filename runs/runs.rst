@@ -239,3 +239,24 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 2,209, then 32, 15, 7, 7 and 0
      - 
      - ``10_trunk_route.rst``
+   * - offending trunk nets only, holes of different nets cut apart, from the hold
+       ECO's database (not taken into the final views)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 0
+     - 66 after 9 rounds; 105 nets with 635 shapes below M6 away from pins
+     - 
+     - ``11_trunk_holes.rst``
+   * - as above, with V5 open at one cut site a pin, pass 1 (not taken into the final views)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 0
+     - 2,040, then 661 down to 192; 77 nets with 262 shapes below M6 away from pins
+     - 
+     - ``11_trunk_holes.rst``
