@@ -98,6 +98,23 @@ Run 2, ``build/flow_trunk3/logs/5_trunk_pass1.log``::
   Trunk nets after pass 1: 0 unrouted, 77 with 262 shapes below M6 away from their pins
   Trunk route pass 1: 192 DRC markers
 
+The routed audit (``tests/audit_rules.tcl``) of run 2's database
+(``build/flow_trunk3/5_trunk_pass1.odb``), which counts each layer of a via as a box::
+
+  1089 nets above the leaves, 1685 leaf nets
+  81587 shapes on the upper nets, 57467 of them pin access below M6
+  M7 trunk segments by track index mod 4: 0 on 0, 0 on 1, 7273 on 2, 3 on 3, 0 off the grid
+  410 shapes break the rule
+  18849 trunk boxes on M6 and M7 against 26296 boxes of other nets
+  71 trunk boxes on 21 nets break the rule
+  AUDIT FAIL (trunk, trunk_spacing)
+
+So the trunk rule failed on 410 shapes, where the hold ECO's database fails on 2,151 shapes and 8
+nets without wire, but the double spacing (rule 1b), which passes on the hold ECO's database,
+failed on 71 boxes of 21 nets; they were not matched one by one against the router's markers
+between shapes (see the diagnosis). Three M7 trunk segments lay on track index 3, next to a
+reserved track, where the hold ECO's database has none. Rules 2 and 3 passed.
+
 Global routing took under two minutes and detailed routing 41 minutes. The routed nets' wire came
 to 10,410 um: 5,361 um on M6, 4,518 um on M7, and 185 um on M5, 190 um on M4, 198 um on M3 and
 84 um on M2.
@@ -150,8 +167,9 @@ within the audit's 1 um. The cut holes end short of the pins in the neighbouring
 may not reach that far, and the router then put the pad on the track between the straps.
 
 The attempt missed the rule: the offending shapes fell from 1,276 to 262 by the stage's count,
-but the router left markers, so the database is not taken. Whether the pins at these markers lost
-their old V5 site to a cut was not checked. ``make finish`` keeps the hold ECO's
+and the audit's count from 2,151 to 410, but the router left markers and rule 1b failed, so the
+database is not taken. Whether the pins at these markers lost their old V5 site to a cut was not
+checked. ``make finish`` keeps the hold ECO's
 database, and the trunk rule stays in ``signoff/pending``.
 
 What was not tried: cutting the holes only on the layer whose direction crosses the line

@@ -80,7 +80,8 @@ Open, in `signoff/pending` and `runs/`:
   trunk pins, which reached 0 router markers but 5,896 failing shapes, because a hole around one net's pin was
   open to every trunk net; and `make trunk` as it stands, which routes only the offending nets, with the holes of
   different nets cut apart and V5 open at one cut site a pin. Its first pass cut the offending shapes from 1,276
-  to 262 by the stage's count, but left 192 router markers: 158 against the closed areas, and 34 between shapes,
+  to 262 by the stage's count (the audit: 2,151 to 410, with 71 boxes below the double spacing), but left 192
+  router markers: 158 against the closed areas, and 34 between shapes,
   most of them trunk pads on the one M6 track between a VSS and a VDD strap under the clock buffers of the south
   rows, where the double spacing can't hold (a second pass, over the nets beside those markers too, was stopped with more than
   twice the markers). What limits the rule is that OpenROAD's detailed
