@@ -6,8 +6,9 @@ trunk net again with every other net held and M2 to M5 closed away from trunk pi
 0 router markers, but 5,896 shapes broke the rule, because the holes around the pins of different
 nets overlapped and the router ran M4 and M5 through them. ``flow/trunk_route.tcl`` was changed in
 three steps, each run from the hold ECO's database of the third pass (``build/flow/5_hold.odb``) on
-14 threads. The final database and GDS are unchanged: ``make finish`` still takes the hold ECO's
-database.
+14 threads. Runs 2 and 3 ran the script of commit ``b571ee7``, byte for byte; run 1 ran an
+earlier form of it, without the V5 windows and the marker distance. The final database and GDS are
+unchanged: ``make finish`` still takes the hold ECO's database.
 
 What the stage does now
 -----------------------
