@@ -9,7 +9,8 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route extract trunk eco extract-eco eco-hold finish audit audit-defects
+.PHONY: cts-tree cts-balance cts grt route extract trunk-access trunk trunks-first eco extract-eco eco-hold finish \
+  audit audit-defects
 
 # The tree, its leaf slew repair and the balance each read the database afresh, since the timer
 # does not renew the arrivals behind inserted buffers within a session.
@@ -71,26 +72,46 @@ eco-hold: extract-eco
 
 # The trunk nets that break the trunk rule after the hold ECO are routed again, with every other
 # net held as fixed metal and M2 to M5, and V5 away from one cut site a pin, closed to them
-# (flow/trunk_route.tcl). Pin access runs in a session of its own first, and each pass routes the
-# nets that the pass before left breaking the rule or with router markers. The fourth attempt at
-# the rule (runs/11_trunk_holes.rst) left router markers, so the final views stay on the hold
-# ECO's database; ROUTED_DB=build/flow/5_trunk.odb takes this stage's instead. A second pass
-# (TRUNK_PASSES="1 2"), which routed the nets beside the first pass's markers too, had more than
-# twice its markers after six rounds and was stopped, so the stage runs one pass.
+# (flow/trunk_route.tcl). Pin access runs in a session of its own first (trunk-access), and each
+# pass routes the nets that the pass before left breaking the rule or with router markers. The
+# fourth attempt at the rule (runs/11_trunk_holes.rst) left router markers, so the final views stay
+# on the hold ECO's database; ROUTED_DB=build/flow/5_trunk.odb takes this stage's instead. A second
+# pass (TRUNK_PASSES="1 2"), which routed the nets beside the first pass's markers too, had more
+# than twice its markers after six rounds and was stopped, so the stage runs one pass.
 TRUNK_PASSES := 1
 
-trunk: eco-hold
-	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \
+trunk-access: eco-hold
+	$(call stage,$(FLOW_BUILD)/5_trunk_access.stamp, \
 	  $(FLOW_BUILD)/5_hold.odb $(PADDING_LIST) $(COMMON) flow/trunk_route.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl,, \
+	  TRUNK_STEP=access $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/5_trunk_access.log)
+
+trunk: trunk-access
+	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \
+	  $(FLOW_BUILD)/5_trunk_access.odb $(PADDING_LIST) $(COMMON) flow/trunk_route.tcl flow/clock_common.tcl \
 	  flow/rule_padding.tcl,$(TRUNK_PASSES), \
-	  TRUNK_STEP=access $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/5_trunk_access.log \
-	  $(foreach pass,$(TRUNK_PASSES),&& TRUNK_STEP=route TRUNK_PASS=$(pass) $(OPENROAD_ROUTE) flow/trunk_route.tcl \
+	  true $(foreach pass,$(TRUNK_PASSES),&& TRUNK_STEP=route TRUNK_PASS=$(pass) $(OPENROAD_ROUTE) flow/trunk_route.tcl \
 	    2>&1 | tee $(LOG_DIR)/5_trunk_pass$(pass).log) \
 	  && cp $(FLOW_BUILD)/5_trunk_pass$(lastword $(TRUNK_PASSES)).odb $(FLOW_BUILD)/5_trunk.odb)
 
+# The fifth attempt routes every trunk net first on the die without signal wires, through the
+# same pin holes with M5 open only at one cut site a pin, and then the signal nets that meet the
+# trunks again around them (flow/trunk_first.tcl, runs/12_trunks_first.rst). Its trunk session
+# left router markers, and its signal session has not been run, so the final views stay on the
+# hold ECO's database; ROUTED_DB=build/flow/5_first.odb takes this stage's instead.
+trunks-first: trunk-access
+	$(call stage,$(FLOW_BUILD)/5_first_trunks.stamp, \
+	  $(FLOW_BUILD)/5_trunk_access.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl,, \
+	  TRUNK_STEP=trunks $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_trunks.log)
+	$(call stage,$(FLOW_BUILD)/5_first.stamp, \
+	  $(FLOW_BUILD)/5_first_trunks.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl,, \
+	  TRUNK_STEP=signals $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_signals.log)
+
 # The final views come from the hold ECO's database, or from another routed database named by
 # ROUTED_DB, such as build/flow/5_trunk.odb.
-ROUTED_STAGE = $(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))
+ROUTED_STAGE = $(if $(filter %5_first.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \

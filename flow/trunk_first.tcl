@@ -1,0 +1,781 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+# TRUNKS FIRST
+# The trunk nets are routed before the signal nets around them, in two sessions on the placement
+# and netlist of the hold ECO, after the pin access session of flow/trunk_route.tcl
+# (TRUNK_STEP=access):
+#   TRUNK_STEP=trunks  every trunk net is routed on a die without signal wires: the signal nets'
+#                      wires are set aside and the nets made special, so that neither router
+#                      touches them, and M2 to M4 are closed except for pin holes cut apart
+#                      between nets, and M5 except for a window around one cut site a pin.
+#                      Afterwards the signal wires come back as they were, and the trunk wires
+#                      overlap some of them.
+#   TRUNK_STEP=signals the trunk nets are held as fixed metal, with obstructions on M6 and M7 one
+#                      minimum spacing around their metal there, which keeps the trunk rule's
+#                      double spacing; the signal nets whose wires meet a trunk shape or such an
+#                      obstruction lose their wires and are routed again around the trunks.
+# The earlier attempts routed the trunk nets among the signal wires, which left them too little
+# room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). This one is the fifth
+# (runs/12_trunks_first.rst): its trunk session left router markers, concentrated on the clock
+# nets of the FIFO entries in the south rows, and its signal session has not been run.
+set step $::env(TRUNK_STEP)
+if {$step ni {trunks signals}} { error "trunks first: TRUNK_STEP is $step, not trunks or signals" }
+open_stage [expr {$step eq "trunks" ? "5_trunk_access.odb" : "5_first_trunks.odb"}]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set reports $build_dir/reports
+file mkdir $reports
+source flow/clock_common.tcl
+source flow/rule_padding.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+set dbu [$block getDbUnitsPerMicron]
+set access_distance 0.95
+set m2_access_distance 0.5
+set cut_width 0.03
+set m2_cut_space 0.1
+set reach [expr {round($access_distance * $dbu)}]
+set m2_reach [expr {round($m2_access_distance * $dbu)}]
+set cut [expr {round($cut_width * $dbu)}]
+set m2_space [expr {round($m2_cut_space * $dbu)}]
+set audit_reach $dbu
+set low [[$tech findLayer M6] getNumber]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+
+proc shape_layer {shape} {
+  if {![$shape isVia]} { return [[$shape getTechLayer] getNumber] }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [$shape getVia] }
+  return [[$via getBottomLayer] getNumber]
+}
+
+# Returns {layer xlo ylo xhi yhi} for a segment, or for each layer of a via.
+proc shape_boxes {shape} {
+  if {![$shape isVia]} {
+    return [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [$shape getVia] }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  return $boxes
+}
+
+# Calls body with shape set for every shape of a wire.
+proc each_shape {wire body} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      uplevel 1 [list set shape [odb::dbWirePathShape_shape_get $path_shape]]
+      uplevel 1 $body
+    }
+  }
+}
+
+proc pin_boxes {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $pins
+}
+
+# Shapes below M6 outside every pin box grown by 1 um, as in the routed audit; -1 without wire.
+proc stray_shapes {net} {
+  if {[$net getWire] eq "NULL"} { return -1 }
+  set pins [pin_boxes $net]
+  set strays 0
+  each_shape [$net getWire] {
+    if {[shape_layer $shape] >= $::low} continue
+    set near 0
+    foreach pin $pins {
+      lassign $pin pxlo pylo pxhi pyhi
+      if {[$shape xMin] >= $pxlo - $::audit_reach && [$shape xMax] <= $pxhi + $::audit_reach
+          && [$shape yMin] >= $pylo - $::audit_reach && [$shape yMax] <= $pyhi + $::audit_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} { incr strays }
+  }
+  return $strays
+}
+
+
+# TRUNK NETS
+lassign [clock_tree_nets] trunk_nets leaf_nets
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} { error "trunks first: the clock_trunk rule is missing" }
+foreach net $trunk_nets {
+  if {[$net getNonDefaultRule] eq "NULL"} { $net setNonDefaultRule $trunk_rule }
+}
+set trunk_set {}
+foreach net $trunk_nets { dict set trunk_set $net 1 }
+
+if {$step eq "trunks"} {
+  # The access session disconnected the buffers whose nets drove nothing; they go once the route
+  # is written back, since the router's write-back of pin access crashed on destroyed instances.
+  set unconnected {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::buffer_masters [[$inst getMaster] getName]]} continue
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} { set connected 1 }
+    }
+    if {!$connected} { lappend unconnected $inst }
+  }
+  set route_nets $trunk_nets
+  set before 0
+  foreach net $trunk_nets {
+    set strays [stray_shapes $net]
+    if {$strays > 0} { incr before $strays }
+  }
+  puts "Trunk nets: [llength $trunk_nets] above [llength $leaf_nets] leaf nets, $before shapes below M6\
+ away from their pins before; [llength $unconnected] disconnected buffers to remove"
+
+  # HOLES
+  # As in flow/trunk_route.tcl: each pin's box grown by the access distance on M3 to M5 and by the
+  # M2 distance on M2, cut at the middle of the space between pins of different nets.
+set pins {}
+foreach net $route_nets {
+  foreach box [pin_boxes $net] { lappend pins [list $net {*}$box] }
+}
+set bucket_size [expr {2 * $reach + $cut}]
+set buckets {}
+foreach pin $pins {
+  lassign $pin net xlo ylo xhi yhi
+  for {set bx [expr {$xlo / $bucket_size}]} {$bx <= $xhi / $bucket_size} {incr bx} {
+    for {set by [expr {$ylo / $bucket_size}]} {$by <= $yhi / $bucket_size} {incr by} {
+      dict lappend buckets "$bx $by" $pin
+    }
+  }
+}
+set upper_holes {}
+set m2_holes {}
+set cuts 0
+set touching 0
+foreach pin $pins {
+  lassign $pin net xlo ylo xhi yhi
+  set upper [list [expr {$xlo - $reach}] [expr {$ylo - $reach}] [expr {$xhi + $reach}] [expr {$yhi + $reach}]]
+  set lower [list [expr {$xlo - $m2_reach}] [expr {$ylo - $m2_reach}] [expr {$xhi + $m2_reach}] [expr {$yhi + $m2_reach}]]
+  set seen {}
+  for {set bx [expr {$xlo / $bucket_size - 1}]} {$bx <= $xhi / $bucket_size + 1} {incr bx} {
+    for {set by [expr {$ylo / $bucket_size - 1}]} {$by <= $yhi / $bucket_size + 1} {incr by} {
+      if {![dict exists $buckets "$bx $by"]} continue
+      foreach other [dict get $buckets "$bx $by"] {
+        lassign $other onet oxlo oylo oxhi oyhi
+        if {$onet eq $net || [dict exists $seen $other]} continue
+        dict set seen $other 1
+        # Space between the boxes on each axis, and the side on which the other pin stands.
+        set space_x [expr {max($oxlo - $xhi, $xlo - $oxhi)}]
+        set space_y [expr {max($oylo - $yhi, $ylo - $oyhi)}]
+        if {max($space_x, $space_y) > 2 * $reach + $cut} continue
+        if {$space_x <= 0 && $space_y <= 0} {
+          incr touching
+          puts "pin boxes of [$net getName] and [$onet getName] touch at ([expr {$xlo / double($::dbu)}] [expr {$ylo / double($::dbu)}])"
+          continue
+        }
+        set half [expr {min($cut, max($space_x, $space_y) / 2) / 2}]
+        if {$space_x >= $space_y} {
+          set index [expr {$oxlo >= $xhi ? 2 : 0}]
+          set middle [expr {$oxlo >= $xhi ? ($xhi + $oxlo) / 2 - $half : ($oxhi + $xlo) / 2 + $half}]
+          set space $space_x
+        } else {
+          set index [expr {$oylo >= $yhi ? 3 : 1}]
+          set middle [expr {$oylo >= $yhi ? ($yhi + $oylo) / 2 - $half : ($oyhi + $ylo) / 2 + $half}]
+          set space $space_y
+        }
+        set before [lindex $upper $index]
+        if {$index >= 2} {
+          lset upper $index [expr {min($before, $middle)}]
+          if {$space >= $m2_space} { lset lower $index [expr {min([lindex $lower $index], $middle)}] }
+        } else {
+          lset upper $index [expr {max($before, $middle)}]
+          if {$space >= $m2_space} { lset lower $index [expr {max([lindex $lower $index], $middle)}] }
+        }
+        if {[lindex $upper $index] != $before} { incr cuts }
+      }
+    }
+  }
+  lappend upper_holes $upper
+  lappend m2_holes $lower
+}
+if {$touching} { error "trunk route: $touching pairs of pins of different nets to route touch" }
+puts "Holes: [llength $upper_holes] pins of [llength $route_nets] nets, $cuts cuts between holes of different nets"
+
+
+  # CUT SITES
+  # One V5 cut site a pin, taken from the hold ECO's trunk wire where it had a V5 cut in the
+  # pin's hole, as in flow/trunk_route.tcl, where that site keeps the M5 window below clear of the
+  # hole's edges and the supply straps.
+set v5 [$tech findLayer V5]
+# Cut sites by bins of 1 um, and the supply metal on M5 and M6 by bins of 2 um.
+set m5 [$tech findLayer M5]
+set m5_xs [[$block findTrackGrid $m5] getGridX]
+set m5_x0 [lindex $m5_xs 0]
+set m5_pitch [expr {[lindex $m5_xs 1] - $m5_x0}]
+set m6_ys [[$block findTrackGrid $m6] getGridY]
+set m6_y0 [lindex $m6_ys 0]
+set m6_pitch [expr {[lindex $m6_ys 1] - $m6_y0}]
+set v5_half_x [expr {round(0.012 * $dbu)}]
+set v5_half_y [expr {round(0.016 * $dbu)}]
+# M4 and M5 keep 72 nm from wide metal, which an obstruction is. An M5 window around a cut site
+# holds the via's pad and that spacing on each side, and so only one M5 track, and in y the pad
+# stretched to the minimum area with a V4 on the nearest M4 track, and the spacing. The site
+# stands far enough inside the pin's hole for that V4's M4 pad to keep the spacing from the M4
+# cover.
+set m5_window_x [expr {round(0.088 * $dbu)}]
+set m5_window_y [expr {round(0.160 * $dbu)}]
+set site_edge_x [expr {round(0.095 * $dbu)}]
+set site_edge_y [expr {round(0.108 * $dbu)}]
+set site_bin $dbu
+set site_bins {}
+set site_space [expr {round(0.15 * $dbu)}]
+proc note_window {net x y} {
+  dict lappend ::site_bins "[expr {$x / $::site_bin}] [expr {$y / $::site_bin}]" [list $net $x $y]
+}
+proc site_taken {net x y} {
+  for {set bx [expr {$x / $::site_bin - 1}]} {$bx <= $x / $::site_bin + 1} {incr bx} {
+    for {set by [expr {$y / $::site_bin - 1}]} {$by <= $y / $::site_bin + 1} {incr by} {
+      if {![dict exists $::site_bins "$bx $by"]} continue
+      foreach site [dict get $::site_bins "$bx $by"] {
+        lassign $site other sx sy
+        if {$other ne $net && abs($sx - $x) < $::site_space && abs($sy - $y) < $::site_space} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set supply_bin [expr {2 * $dbu}]
+set supply_bins {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set layer [$sbox getTechLayer]
+      if {$layer ne $m5 && $layer ne $m6} continue
+      for {set bx [expr {[$sbox xMin] / $supply_bin}]} {$bx <= [$sbox xMax] / $supply_bin} {incr bx} {
+        for {set by [expr {[$sbox yMin] / $supply_bin}]} {$by <= [$sbox yMax] / $supply_bin} {incr by} {
+          dict lappend supply_bins "[$layer getName] $bx $by" [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+}
+proc meets_supply {layer xlo ylo xhi yhi} {
+  for {set bx [expr {$xlo / $::supply_bin}]} {$bx <= $xhi / $::supply_bin} {incr bx} {
+    for {set by [expr {$ylo / $::supply_bin}]} {$by <= $yhi / $::supply_bin} {incr by} {
+      if {![dict exists $::supply_bins "[$layer getName] $bx $by"]} continue
+      foreach box [dict get $::supply_bins "[$layer getName] $bx $by"] {
+        lassign $box sxlo sylo sxhi syhi
+        if {$xlo < $sxhi && $xhi > $sxlo && $ylo < $syhi && $yhi > $sylo} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+# Returns {x y} of the free M5 and M6 track crossing nearest a pin's centre within its hole, or {}.
+proc free_site {net xlo ylo xhi yhi hole} {
+  lassign $hole hxlo hylo hxhi hyhi
+  set cx [expr {($xlo + $xhi) / 2}]
+  set cy [expr {($ylo + $yhi) / 2}]
+  set edge_x $::site_edge_x
+  set edge_y $::site_edge_y
+  set k [expr {int(ceil(double($hxlo + $edge_x - $::m5_x0) / $::m5_pitch))}]
+  set j [expr {int(ceil(double($hylo + $edge_y - $::m6_y0) / $::m6_pitch))}]
+  set candidates {}
+  for {set x [expr {$::m5_x0 + $k * $::m5_pitch}]} {$x <= $hxhi - $edge_x} {incr x $::m5_pitch} {
+    for {set y [expr {$::m6_y0 + $j * $::m6_pitch}]} {$y <= $hyhi - $edge_y} {incr y $::m6_pitch} {
+      lappend candidates [list [expr {abs($x - $cx) + abs($y - $cy)}] $x $y]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y
+    if {![supply_clear $x $y] || [site_taken $net $x $y]} continue
+    return [list $x $y]
+  }
+  # Where every crossing stands near another net's site, the nearest crossing clear of supply
+  # metal serves.
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y
+    if {[supply_clear $x $y]} { return [list $x $y] }
+  }
+  return {}
+}
+# Returns 1 when a V5 via at x y keeps its pads on M5 and M6 more than the 72 nm that these layers
+# keep from wide metal away from the supply straps.
+proc supply_clear {x y} {
+  set m5_clear [expr {round(0.076 * $::dbu)}]
+  set m6_clear [expr {round(0.076 * $::dbu)}]
+  set m5_half_y [expr {round(0.027 * $::dbu)}]
+  set m6_half_x [expr {round(0.023 * $::dbu)}]
+  if {[meets_supply $::m5 [expr {$x - $::v5_half_x - $m5_clear}] [expr {$y - $m5_half_y - $m5_clear}] \
+        [expr {$x + $::v5_half_x + $m5_clear}] [expr {$y + $m5_half_y + $m5_clear}]]} { return 0 }
+  if {[meets_supply $::m6 [expr {$x - $m6_half_x - $m6_clear}] [expr {$y - $::v5_half_y - $m6_clear}] \
+        [expr {$x + $m6_half_x + $m6_clear}] [expr {$y + $::v5_half_y + $m6_clear}]]} { return 0 }
+  return 1
+}
+set v5_margin [expr {round(0.036 * $dbu)}]
+set windows {}
+set open_pins 0
+foreach pin $pins hole $upper_holes {
+  lassign $pin net xlo ylo xhi yhi
+  lassign $hole hxlo hylo hxhi hyhi
+  set best {}
+  set best_distance {}
+  if {[$net getWire] ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} continue
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] vx vy
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $v5} continue
+          set window [list [expr {[$box xMin] + $vx - $v5_margin}] [expr {[$box yMin] + $vy - $v5_margin}] \
+            [expr {[$box xMax] + $vx + $v5_margin}] [expr {[$box yMax] + $vy + $v5_margin}]]
+          lassign $window wxlo wylo wxhi wyhi
+          set cx [expr {($wxlo + $wxhi) / 2}]
+          set cy [expr {($wylo + $wyhi) / 2}]
+          if {$cx - $site_edge_x < $hxlo || $cy - $site_edge_y < $hylo
+              || $cx + $site_edge_x > $hxhi || $cy + $site_edge_y > $hyhi} continue
+          if {![supply_clear [expr {($wxlo + $wxhi) / 2}] [expr {($wylo + $wyhi) / 2}]]} continue
+          set distance [expr {abs(($wxlo + $wxhi - $xlo - $xhi) / 2) + abs(($wylo + $wyhi - $ylo - $yhi) / 2)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $window
+            set best_distance $distance
+          }
+        }
+      }
+    }
+  }
+  if {[llength $best]} {
+    lappend windows $best
+    lassign $best wxlo wylo wxhi wyhi
+    note_window $net [expr {($wxlo + $wxhi) / 2}] [expr {($wylo + $wyhi) / 2}]
+  } else {
+    lappend windows {}
+    incr open_pins
+  }
+}
+# A pin without such a site gets one of its own: the crossing of an M5 and an M6 track nearest
+# the pin within its hole, where the via's pads keep clear of the supply straps, and at least
+# 150 nm from another net's cut site where the hole allows. A pin without such a crossing keeps
+# its whole hole open on M5.
+set computed 0
+set whole 0
+set index 0
+foreach pin $pins hole $upper_holes window $windows {
+  if {![llength $window]} {
+    lassign $pin net xlo ylo xhi yhi
+    set site [free_site $net $xlo $ylo $xhi $yhi $hole]
+    if {[llength $site]} {
+      lassign $site x y
+      note_window $net $x $y
+      lset windows $index [list [expr {$x - $v5_half_x - $v5_margin}] [expr {$y - $v5_half_y - $v5_margin}] \
+        [expr {$x + $v5_half_x + $v5_margin}] [expr {$y + $v5_half_y + $v5_margin}]]
+      incr computed
+    } else {
+      lset windows $index $hole
+      incr whole
+    }
+  }
+  incr index
+}
+puts "V5 windows: $computed cut sites chosen at track crossings, $whole pins with the whole hole open"
+puts "V5 windows: [expr {[llength $windows] - $open_pins}] taken from the old wire, $open_pins without an old cut site"
+
+
+  # OBSTRUCTIONS
+set die [$block getDieArea]
+proc free_spans {active xlo xhi} {
+  set spans {}
+  set cursor $xlo
+  foreach interval [lsort -integer -index 0 $active] {
+    lassign $interval a b
+    if {$a > $cursor} { lappend spans "[expr {max($cursor, $xlo)}] [expr {min($a, $xhi)}]" }
+    if {$b > $cursor} { set cursor $b }
+  }
+  if {$cursor < $xhi} { lappend spans "$cursor $xhi" }
+  return $spans
+}
+
+proc cover {holes die} {
+  set xlo [$die xMin]
+  set xhi [$die xMax]
+  set edges [list [$die yMin] [$die yMax]]
+  foreach hole $holes { lappend edges [lindex $hole 1] [lindex $hole 3] }
+  set edges [lsort -integer -unique $edges]
+  set rectangles {}
+  set open {}
+  set holes_by_low [lsort -integer -index 1 $holes]
+  set next 0
+  set active {}
+  foreach y [lrange $edges 0 end-1] y_next [lrange $edges 1 end] {
+    while {$next < [llength $holes_by_low] && [lindex $holes_by_low $next 1] <= $y} {
+      lappend active [lindex $holes_by_low $next]
+      incr next
+    }
+    set still {}
+    foreach hole $active {
+      if {[lindex $hole 3] > $y} { lappend still $hole }
+    }
+    set active $still
+    set intervals {}
+    foreach hole $active { lappend intervals [list [lindex $hole 0] [lindex $hole 2]] }
+    set spans {}
+    foreach span [free_spans $intervals $xlo $xhi] { dict set spans $span 1 }
+    dict for {span start} $open {
+      if {![dict exists $spans $span]} {
+        lappend rectangles [list [lindex $span 0] $start [lindex $span 1] $y]
+        dict unset open $span
+      }
+    }
+    foreach span [dict keys $spans] {
+      if {![dict exists $open $span]} { dict set open $span $y }
+    }
+  }
+  dict for {span start} $open {
+    lappend rectangles [list [lindex $span 0] $start [lindex $span 1] [$die yMax]]
+  }
+  return $rectangles
+}
+
+
+  # M5 WINDOWS
+  # The detailed router places a cut where it likes and leaves the clash with a cut-layer
+  # obstruction to its repair rounds: with V5 closed around one cut site a pin, 807 of its 1,834
+  # markers after the second round were V5 cuts beside the site, and each round took 20 minutes
+  # (runs/12_trunks_first.rst, run 1).
+  # It keeps to metal obstructions from the start, so M5 is closed instead, except for a window
+  # around each pin's cut site: one M5 track wide, the via's pad and a minimum spacing on each side
+  # but no second track, and long enough in y for a V4 on the M4 track above or below the site.
+  # A V5 then stands only on a window, and no net can run along M5 between two holes. A pin
+  # without a cut site keeps its whole hole open on M5.
+  set m5_windows {}
+  foreach window $windows hole $upper_holes {
+    lassign $window wxlo wylo wxhi wyhi
+    lassign $hole hxlo hylo hxhi hyhi
+    if {$window eq $hole} {
+      lappend m5_windows $hole
+      continue
+    }
+    set x [expr {($wxlo + $wxhi) / 2}]
+    set y [expr {($wylo + $wyhi) / 2}]
+    # Clipped to the hole grown by 40 nm, which stays within the routed audit's 1 um of the pin.
+    set grow [expr {round(0.040 * $dbu)}]
+    lappend m5_windows [list [expr {max($hxlo - $grow, $x - $m5_window_x)}] [expr {max($hylo - $grow, $y - $m5_window_y)}] \
+      [expr {min($hxhi + $grow, $x + $m5_window_x)}] [expr {min($hyhi + $grow, $y + $m5_window_y)}]]
+  }
+  set obstructions {}
+  foreach name {M2 M3 M4 M5} {
+    set layer [$tech findLayer $name]
+    set open [dict get [list M2 $m2_holes M3 $upper_holes M4 $upper_holes M5 $m5_windows] $name]
+    foreach rectangle [cover $open $die] {
+      lassign $rectangle x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  # M6 keeps 72 nm from wide metal, such as the M6 supply straps, which is more than the trunk
+  # rule's double spacing, so the straps need no cover of their own.
+  puts "Obstructions: [llength $obstructions] on M2 to M5"
+  if {[info exists ::env(TRUNK_DRY)]} { puts "dry run ends before the route"; exit 0 }
+
+  # SIGNAL NETS SET ASIDE
+  # Every other signal net becomes special with its wire detached, so that neither router routes
+  # it and the detailed router's write-back, which drops the wire of every special net, leaves it.
+  set aside {}
+  set bare {}
+  foreach net [$block getNets] {
+    if {[dict exists $trunk_set $net] || [$net isSpecial]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    $net setSpecial
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend bare $net
+      continue
+    }
+    $wire detach
+    dict set aside $net $wire
+  }
+  puts "Signal nets set aside: [dict size $aside] with wires, [llength $bare] without"
+  foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+
+  # ROUTE
+  global_route -congestion_report_file $reports/congestion_first_trunks.rpt -verbose -allow_congestion \
+    -congestion_iterations 10
+set gcells [$block getGCellGrid]
+set grid_x [lsort -integer [$gcells getGridX]]
+set grid_y [lsort -integer [$gcells getGridY]]
+proc cell_span {grid value} {
+  set low [lindex $grid 0]
+  foreach edge $grid {
+    if {$edge > $value} { return [list $low $edge] }
+    set low $edge
+  }
+  return [list $low [expr {$low + ([lindex $grid end] - [lindex $grid end-1])}]]
+}
+set covered_pins 0
+foreach net $route_nets {
+  set guides [$net getGuides]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pin_layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] { dict set pin_layers [[$geometry getTechLayer] getName] 1 }
+    }
+    set seen 0
+    foreach guide $guides {
+      set area [$guide getBox]
+      if {[dict exists $pin_layers [[$guide getLayer] getName]] && [$area xMin] <= [$box xMax]
+          && [$area xMax] >= [$box xMin] && [$area yMin] <= [$box yMax] && [$area yMax] >= [$box yMin]} {
+        set seen 1
+        break
+      }
+    }
+    if {$seen} continue
+    lassign [cell_span $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]] x0 x1
+    lassign [cell_span $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]] y0 y1
+    puts "guides added at [$iterm getInst] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]\
+ ([llength $guides] guides before)"
+    foreach name {M1 M2 M3 M4 M5 M6} {
+      odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $name] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr covered_pins
+  }
+}
+puts "Trunk pins given guides of their own: $covered_pins"
+
+
+  detailed_route \
+    -no_pin_access \
+    -drc_report_iter_step 1 \
+    -output_drc $reports/5_first_trunks_drc.rpt \
+    -droute_end_iter 8 \
+    -verbose 1
+  save_stage 5_first_trunks_routed.odb
+
+  # RESTORE
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  dict for {net wire} $aside {
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} { error "trunks first: set-aside net [$net getName] was given a wire" }
+    $wire attach $net
+  }
+  foreach net $bare { $net clearSpecial }
+  foreach inst $unconnected { odb::dbInst_destroy $inst }
+
+  # REPORTS
+  set stray_nets 0
+  set stray_total 0
+  set unrouted 0
+  foreach net $trunk_nets {
+    set strays [stray_shapes $net]
+    if {$strays < 0} {
+      incr unrouted
+      puts "unrouted: [$net getName]"
+    } elseif {$strays} {
+      incr stray_nets
+      incr stray_total $strays
+      if {$stray_nets <= 30} { puts "strays: [$net getName] $strays" }
+    }
+  }
+  set channel [open $reports/5_first_trunks_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "Trunks first: $unrouted trunk nets unrouted, $stray_nets with $stray_total shapes below M6 away from\
+ their pins, $markers DRC markers"
+  save_stage 5_first_trunks.odb
+  exit 0
+}
+
+# SIGNALS AROUND THE TRUNKS
+set unrouted 0
+set stray_total 0
+foreach net $trunk_nets {
+  set strays [stray_shapes $net]
+  if {$strays < 0} { incr unrouted } else { incr stray_total $strays }
+}
+puts "Trunk nets: [llength $trunk_nets], $unrouted without wire, $stray_total shapes below M6 away from their pins"
+
+# Trunk metal by layer, in bins of 2 um, for the search of the signal wires that meet it.
+set bin [expr {2 * $dbu}]
+set trunk_bins {}
+set trunk_boxes 0
+set halos {}
+set spacing [$m6 getSpacing]
+if {[$m7 getSpacing] != $spacing} { error "trunks first: M6 and M7 have different minimum spacings" }
+foreach net $trunk_nets {
+  if {[$net getWire] eq "NULL"} continue
+  each_shape [$net getWire] {
+    foreach box [shape_boxes $shape] {
+      lassign $box layer xlo ylo xhi yhi
+      # A signal shape conflicts within the layer's minimum spacing of trunk metal, and on M6 and
+      # M7 within twice that.
+      set margin [$layer getSpacing]
+      if {$layer eq $m6 || $layer eq $m7} {
+        set margin [expr {2 * $spacing}]
+        lappend halos [list $layer [expr {$xlo - $spacing}] [expr {$ylo - $spacing}] \
+          [expr {$xhi + $spacing}] [expr {$yhi + $spacing}]]
+      }
+      set grown [list [expr {$xlo - $margin}] [expr {$ylo - $margin}] [expr {$xhi + $margin}] [expr {$yhi + $margin}]]
+      lassign $grown gxlo gylo gxhi gyhi
+      for {set bx [expr {$gxlo / $bin}]} {$bx <= $gxhi / $bin} {incr bx} {
+        for {set by [expr {$gylo / $bin}]} {$by <= $gyhi / $bin} {incr by} {
+          dict lappend trunk_bins "[$layer getName] $bx $by" $grown
+        }
+      }
+      incr trunk_boxes
+    }
+  }
+}
+puts "Trunk metal: $trunk_boxes boxes, [llength $halos] on M6 and M7"
+
+# CONFLICTS
+proc meets_trunk {layer xlo ylo xhi yhi} {
+  set name [$layer getName]
+  for {set bx [expr {$xlo / $::bin}]} {$bx <= $xhi / $::bin} {incr bx} {
+    for {set by [expr {$ylo / $::bin}]} {$by <= $yhi / $::bin} {incr by} {
+      if {![dict exists $::trunk_bins "$name $bx $by"]} continue
+      foreach box [dict get $::trunk_bins "$name $bx $by"] {
+        lassign $box txlo tylo txhi tyhi
+        if {$xlo < $txhi && $xhi > $txlo && $ylo < $tyhi && $yhi > $tylo} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set conflicts {}
+foreach net [$block getNets] {
+  if {[dict exists $trunk_set $net] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set hit 0
+  each_shape [$net getWire] {
+    if {$hit} continue
+    foreach box [shape_boxes $shape] {
+      if {[meets_trunk {*}$box]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} { lappend conflicts $net }
+}
+puts "Signal nets whose wires meet trunk metal or its spacing: [llength $conflicts]"
+
+# HELD TRUNKS
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return none }
+  set count 0
+  set sum 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      incr count
+      set sum [expr {($sum + 3 * [$shape xMin] + 5 * [$shape yMin] + 7 * [$shape xMax] + 11 * [$shape yMax]) % 1000000007}]
+    }
+  }
+  return "$count shapes, checksum $sum"
+}
+
+
+set held {}
+set detached {}
+set boxes 0
+foreach net $trunk_nets {
+  if {[$net getWire] eq "NULL"} { error "trunks first: trunk net [$net getName] has no wire" }
+  dict set held $net [wire_signature $net]
+  set swire [odb::dbSWire_create $net ROUTED]
+  each_shape [$net getWire] {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+    incr boxes
+  }
+  $net setSpecial
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set wire [$net getWire]
+  $wire detach
+  dict set detached $net $wire
+}
+set obstructions {}
+foreach halo $halos {
+  lappend obstructions [odb::dbObstruction_create $block {*}$halo]
+}
+puts "Held trunk nets: [dict size $held], $boxes special boxes, [llength $obstructions] spacing obstructions"
+
+# ROUTE
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+global_route -start_incremental -allow_congestion
+foreach net $conflicts { odb::dbWire_destroy [$net getWire] }
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_first_signals.rpt
+detailed_route \
+  -no_pin_access \
+  -output_drc $reports/5_first_signals_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter 30 \
+  -verbose 1
+save_stage 5_first_signals_routed.odb
+
+# RESTORE
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+set changed 0
+dict for {net signature} $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} { error "trunks first: held trunk net [$net getName] was given a wire" }
+  [dict get $detached $net] attach $net
+  if {[wire_signature $net] ne $signature} {
+    incr changed
+    if {$changed <= 10} { puts "held net [$net getName] changed: $signature -> [wire_signature $net]" }
+  }
+}
+if {$changed} { error "trunks first: $changed held trunk nets changed their wires" }
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+check_antennas -report_file $reports/first_antennas.log
+set channel [open $reports/5_first_signals_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "Trunks first, signals: $markers DRC markers, $unrouted signal nets with pins but no wire"
+save_stage 5_first.odb
