@@ -743,9 +743,12 @@ puts "Held trunk nets: [dict size $held], $boxes special boxes, [llength $obstru
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
-global_route -start_incremental -allow_congestion
+# The trunk session dropped the signal nets' guides, and incremental global routing routes only
+# the nets that a netlist change marks, which left the detailed router without guides (DRT-0626),
+# so every signal net is routed globally again. The nets that keep their wires keep them.
 foreach net $conflicts { odb::dbWire_destroy [$net getWire] }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_first_signals.rpt
+global_route -congestion_report_file $reports/congestion_first_signals.rpt -verbose -allow_congestion \
+  -congestion_iterations 10
 detailed_route \
   -no_pin_access \
   -output_drc $reports/5_first_signals_drc.rpt \
