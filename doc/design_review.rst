@@ -190,8 +190,11 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        layers closed away from trunk pins left 5,896 failing shapes
        (``10_trunk_route.rst``); routing only the offending nets, with the
        holes cut apart and one V5 site a pin, left 262 shapes but also router
-       markers (``11_trunk_holes.rst``). The rule stays open after four
-       attempts.
+       markers (``11_trunk_holes.rst``); routing every trunk net first with
+       the signal wires set aside and M5 open at one window a pin left 110
+       shapes on 34 nets but 557 router markers, mostly on the FIFO entries'
+       clock buffers in the south rows (``12_trunks_first.rst``). The rule
+       stays open after five attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
        the 750 windows, after the M7 supply strap ends were extended
        (``build/signoff/twite_ldc_r4``, and again in ``build/signoff/twite_ldc_r5``).

@@ -413,7 +413,11 @@ climb out again. Routing every trunk net through shared holes left more lower-la
 trunk wire than the full route (run record ``10_trunk_route.rst``); the cut holes
 cut the offending shapes by four fifths, but left router markers where trunk pads
 sit between the M6 supply straps of the south rows (run record
-``11_trunk_holes.rst``). The final views therefore keep the hold ECO's database.
+``11_trunk_holes.rst``). Routing every trunk net first, with the signal wires set
+aside and M5 open only at one window a pin (``make trunks-first``), left the fewest
+offending shapes, but router markers where the FIFO entries' clock buffers stand
+packed under those straps (run record ``12_trunks_first.rst``). The final views
+therefore keep the hold ECO's database.
 
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire

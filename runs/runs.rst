@@ -260,3 +260,35 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 2,040, then 661 down to 192; 77 nets with 262 shapes below M6 away from pins
      - 
      - ``11_trunk_holes.rst``
+   * - every trunk net first, on a die without signal wires, V5 closed except one window a pin
+       (stopped in the third round)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 4,092, then 1,834
+     - 
+     - ``12_trunks_first.rst``
+   * - as above, M5 closed except 76 nm windows (stopped after the first round)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 20,553
+     - 
+     - ``12_trunks_first.rst``
+   * - as above, M5 closed except 176 nm windows, ``make trunks-first`` trunk session (not taken
+       into the final views)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 4,449, then 2,163 down to 557; 34 nets with 110 shapes below M6 away from pins
+     - 
+     - ``12_trunks_first.rst``

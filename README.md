@@ -12,7 +12,7 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 The picture is the routed and filled database of the third pass (`build/flow/6_final.odb`, drawn by
 `flow/image.tcl` at a width of 700 pixels).
 
-**Sign-off passes, and one manufacturability rule is open after four attempts.** The third pass repaired clock
+**Sign-off passes, and one manufacturability rule is open after five attempts.** The third pass repaired clock
 slew and skew on the routed design, added a hold ECO, extended the M7 supply strap ends and removed a time-0 race
 from the testbench. The whole run `signoff run signoff/twite_ldc.toml -j 11 --record --out build/signoff/twite_ldc_r4`
 on the final database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
@@ -21,7 +21,8 @@ build/signoff/twite_ldc_r5` on the same database, which compared its figures wit
 SIGNOFF PASS (29 checks passed, record among them). The project's own audit of the routed database still fails
 the trunk rule. A third attempt, which routed the trunk nets alone with the other nets held, missed it
 (`runs/10_trunk_route.rst`), and so did a fourth, which routed only the offending nets through pin holes cut
-apart (`runs/11_trunk_holes.rst`). The block therefore does not meet every requirement, and the rule stands in
+apart (`runs/11_trunk_holes.rst`), and a fifth, which routed every trunk net first with the signal wires set
+aside (`runs/12_trunks_first.rst`). The block therefore does not meet every requirement, and the rule stands in
 `signoff/pending` with the figure of the final database.
 
 ## Targets
@@ -33,7 +34,7 @@ and the hold ECO) and `dd72190` (M7 strap ends), built by `make finish` in `buil
 the same figures; they are in `runs/signoff.csv` (written by the first, with `--record`, and compared by the second). The own checks ran on the same database
 with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass, and
 `10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`, `11_trunk_holes.rst`
-for the fourth attempt, whose databases were not taken into the final views). The audit's trunk
+and `12_trunks_first.rst` for the fourth and fifth attempts, whose databases were not taken into the final views). The audit's trunk
 spacing rule (1b) was added at commit `57c0484` and ran on the same database.
 
 | Target | Specification | Measured | Run |
@@ -75,19 +76,26 @@ Open, in `signoff/pending` and `runs/`:
 - The trunk rule: 2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
   25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. The audit also lists 8 former
   leaf drivers whose registers the ECO moved to other leaves, so that they drive nothing and have no wires.
-  Four attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
+  Five attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
   nets among the others; routing the trunk nets alone with every other net held and M2 to M5 closed away from
   trunk pins, which reached 0 router markers but 5,896 failing shapes, because a hole around one net's pin was
-  open to every trunk net; and `make trunk` as it stands, which routes only the offending nets, with the holes of
+  open to every trunk net; `make trunk` as it stands, which routes only the offending nets, with the holes of
   different nets cut apart and V5 open at one cut site a pin. Its first pass cut the offending shapes from 1,276
   to 262 by the stage's count (the audit: 2,151 to 410, with 71 boxes below the double spacing), but left 192
   router markers: 158 against the closed areas, and 34 between shapes,
   most of them trunk pads on the one M6 track between a VSS and a VDD strap under the clock buffers of the south
   rows, where the double spacing can't hold (a second pass, over the nets beside those markers too, was stopped with more than
-  twice the markers). What limits the rule is that OpenROAD's detailed
+  twice the markers); and `make trunks-first`, which routes every trunk net first with the signal nets' wires set
+  aside, M2 to M4 closed except the cut holes and M5 except a window around one cut site a pin. It left 34 nets
+  with 110 offending shapes by the stage's count, the fewest yet, but 557 router markers, 344 of them in the south
+  rows and most on the clock nets of the FIFO entries, whose buffers stand packed in neighbouring rows under the M6
+  supply straps, so that their cut holes leave no legal access within 1 um of the pins. What limits the rule is that OpenROAD's detailed
   router has no layer range per net, and reads the global router's clock layer range only through guides, which
-  it may leave; the flow closes the lower layers by obstructions, which apply to every net, and the
-  router jogs on M5 wherever a hole opens it, since trunks on M7 may use only one track in four. The double spacing,
+  it may leave; the flow closes the lower layers by obstructions, which apply to every net. Where a hole is open,
+  the router jogs on M5, since trunks on M7 may use only one track in four; where the holes are closed down to
+  one M5 window a pin, the packed clock buffers of the south rows find no legal way out. The untried step is a
+  placement change: spreading those buffers, or keeping them out from under the strap pairs, before the clock
+  stage's legalization, which routes the whole block again. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
   spacing rule passes.
 - Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
@@ -113,11 +121,13 @@ line that counts the steps that passed and failed.
 four-state reset simulation, the scan shift simulation, the routed audit, the floorplan and target checks, each
 with its bad-input run that must fail. A whole run takes hours, mostly gate simulation and DRC. Other targets:
 `make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `extract-eco`,
-`eco-hold`, `finish`, `trunk`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
+`eco-hold`, `finish`, `trunk-access`, `trunk`, `trunks-first`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
 extraction of the routed database, then the hold ECO on the extraction of the ECO's routing, and writes the final
 views from the hold ECO's database. `make trunk` routes again, in passes, the trunk nets that break the trunk
 rule on the hold ECO's database (`runs/11_trunk_holes.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb`
-takes its database instead. A stage runs again when the content of its inputs
+takes its database instead. `make trunks-first` routes every trunk net first on the hold ECO's placement with the
+signal wires set aside, then the signal nets that meet the new trunks (`runs/12_trunks_first.rst`);
+`ROUTED_DB=build/flow/5_first.odb` takes its database. A stage runs again when the content of its inputs
 changes.
 
 | Folder | Contents |
