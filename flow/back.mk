@@ -97,8 +97,9 @@ trunk: trunk-access
 # The fifth attempt routes every trunk net first on the die without signal wires, through the
 # same pin holes with M5 open only at one cut site a pin, and then the signal nets that meet the
 # trunks again around them (flow/trunk_first.tcl, runs/12_trunks_first.rst). Its trunk session
-# left router markers, and its signal session has not been run, so the final views stay on the
-# hold ECO's database; ROUTED_DB=build/flow/5_first.odb takes this stage's instead.
+# left router markers, and its signal session stopped in its third round on a scan input without
+# an access point (DRT-1231), so the final views stay on the hold ECO's database;
+# ROUTED_DB=build/flow/5_first.odb takes this stage's instead.
 trunks-first: trunk-access
 	$(call stage,$(FLOW_BUILD)/5_first_trunks.stamp, \
 	  $(FLOW_BUILD)/5_trunk_access.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \

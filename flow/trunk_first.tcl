@@ -17,7 +17,8 @@ set ::clock_tree_built 1
 # The earlier attempts routed the trunk nets among the signal wires, which left them too little
 # room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). This one is the fifth
 # (runs/12_trunks_first.rst): its trunk session left router markers, concentrated on the clock
-# nets of the FIFO entries in the south rows, and its signal session has not been run.
+# nets of the FIFO entries in the south rows, and its signal session stopped in its third round
+# on a scan input without an access point (DRT-1231).
 set step $::env(TRUNK_STEP)
 if {$step ni {trunks signals}} { error "trunks first: TRUNK_STEP is $step, not trunks or signals" }
 open_stage [expr {$step eq "trunks" ? "5_trunk_access.odb" : "5_first_trunks.odb"}]

@@ -149,11 +149,17 @@ the second run, on 14 threads, read (``build/flow_tf/logs/signals.log``)::
   [INFO DRT-0199]   Number of violations = 13963.
   [INFO DRT-0199]   Number of violations = 999.
 
+  [INFO DRT-0195] Start 2nd optimization iteration.
+  [ERROR DRT-1231] Pin u_line_window.g_bank\[1\].u_slice.word_even\[17\]$_DFF_P_/SI does not have access point
+  Error: trunk_first.signals.tcl, 757 DRT-1231
+
 The detailed router's track assignment took only the 2,166 nets without wires, and kept the
 other signal wires. After its second round it had 999 markers, 329 of them M6 spacing and 134 V5
 cut spacing; they were not sorted by source, since the router reports its markers only every fifth
-round here. The run was still in its third round when this record was written, so whether the
-signal nets close around held trunks is not known yet, and the session has no database.
+round here. In its third round it stopped on a scan input without an access point, so the session
+has no database. The route reads the access points of the pin access session, which ran before the
+trunks were routed again; whether a held trunk shape now covers that pin's access points was not
+checked. So whether the signal nets close around held trunks is not known.
 
 What was not tried: spreading the FIFO entries' clock buffers in the south rows, or keeping them
 out from under the M6 strap pairs, before the clock stage's legalization (a placement change that

@@ -126,8 +126,8 @@ extraction of the routed database, then the hold ECO on the extraction of the EC
 views from the hold ECO's database. `make trunk` routes again, in passes, the trunk nets that break the trunk
 rule on the hold ECO's database (`runs/11_trunk_holes.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb`
 takes its database instead. `make trunks-first` routes every trunk net first on the hold ECO's placement with the
-signal wires set aside, then the signal nets that meet the new trunks (`runs/12_trunks_first.rst`);
-`ROUTED_DB=build/flow/5_first.odb` takes its database. A stage runs again when the content of its inputs
+signal wires set aside, then the signal nets that meet the new trunks (`runs/12_trunks_first.rst`; its signal
+session stopped on a scan input without an access point); `ROUTED_DB=build/flow/5_first.odb` takes its database. A stage runs again when the content of its inputs
 changes.
 
 | Folder | Contents |
