@@ -121,9 +121,10 @@ sit outside a strap pair that the cut hole may not reach. The 110 stray shapes l
 nets: 20 on ``clknet_0_u_input_decoder.u_pixel_fifo.g_entry[4].entry_clk``, 15 on
 ``clknet_0_u_input_decoder.shadow_first_clk``, 13 on ``clknet_0_u_output_packer.u_fifo.g_entry[4].entry_clk``.
 
-So the limit is no longer the signal wires but the placement of the FIFO entries' clock buffers:
-packed in neighbouring rows under the M6 supply straps of the south rows, they leave no legal pin
-access within 1 um of their pins on M2 to M5 once the other nets' holes are cut away.
+So the markers no longer follow the signal wires but the placement of the FIFO entries' clock
+buffers, packed in neighbouring rows under the M6 supply straps of the south rows. Whether their
+holes, once cut apart from the neighbours', leave any legal pin access within 1 um of the pins was
+not checked pin by pin.
 
 The trunk session's database was not taken, since its trunk wires carry router markers that the
 signal session would hold as fixed metal. The signal session (``TRUNK_STEP=signals``) was started

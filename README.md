@@ -89,11 +89,11 @@ Open, in `signoff/pending` and `runs/`:
   aside, M2 to M4 closed except the cut holes and M5 except a window around one cut site a pin. It left 34 nets
   with 110 offending shapes by the stage's count, the fewest yet, but 557 router markers, 344 of them in the south
   rows and most on the clock nets of the FIFO entries, whose buffers stand packed in neighbouring rows under the M6
-  supply straps, so that their cut holes leave no legal access within 1 um of the pins. What limits the rule is that OpenROAD's detailed
+  supply straps, where the router found no legal way through their cut holes and windows. What limits the rule is that OpenROAD's detailed
   router has no layer range per net, and reads the global router's clock layer range only through guides, which
   it may leave; the flow closes the lower layers by obstructions, which apply to every net. Where a hole is open,
   the router jogs on M5, since trunks on M7 may use only one track in four; where the holes are closed down to
-  one M5 window a pin, the packed clock buffers of the south rows find no legal way out. The untried step is a
+  one M5 window a pin, the router's markers gather at the packed clock buffers of the south rows. The untried step is a
   placement change: spreading those buffers, or keeping them out from under the strap pairs, before the clock
   stage's legalization, which routes the whole block again. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
