@@ -9,7 +9,7 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route extract trunk-access trunk trunks-first eco extract-eco eco-hold finish \
+.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first eco extract-eco eco-hold finish \
   audit audit-defects
 
 # The tree, its leaf slew repair and the balance each read the database afresh, since the timer
@@ -80,11 +80,23 @@ eco-hold: extract-eco
 # than twice its markers after six rounds and was stopped, so the stage runs one pass.
 TRUNK_PASSES := 1
 
-trunk-access: eco-hold
+# The sixth attempt moves the buffers and clock gates on trunk nets out of the rows under the M6
+# strap pairs, their trunk pins out from under the M5 strap pairs, and apart from each other, before
+# the pin access session (flow/trunk_spread.tcl, runs/13_trunk_spread.rst). TRUNK_SOURCE=5_hold.odb
+# gives the pin access session the hold ECO's database, as in the fourth and fifth attempts.
+TRUNK_SOURCE ?= 5_spread.odb
+
+trunk-spread: eco-hold
+	$(call stage,$(FLOW_BUILD)/5_spread.stamp, \
+	  $(FLOW_BUILD)/5_hold.odb $(COMMON) flow/trunk_spread.tcl flow/trunk_spread.py flow/clock_common.tcl,, \
+	  $(OPENROAD) flow/trunk_spread.tcl 2>&1 | tee $(LOG_DIR)/5_spread.log)
+
+trunk-access: $(if $(filter 5_spread.odb,$(TRUNK_SOURCE)),trunk-spread,eco-hold)
 	$(call stage,$(FLOW_BUILD)/5_trunk_access.stamp, \
-	  $(FLOW_BUILD)/5_hold.odb $(PADDING_LIST) $(COMMON) flow/trunk_route.tcl flow/clock_common.tcl \
-	  flow/rule_padding.tcl,, \
-	  TRUNK_STEP=access $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/5_trunk_access.log)
+	  $(FLOW_BUILD)/$(TRUNK_SOURCE) $(PADDING_LIST) $(COMMON) flow/trunk_route.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl,$(TRUNK_SOURCE), \
+	  TRUNK_STEP=access TRUNK_SOURCE=$(TRUNK_SOURCE) $(OPENROAD_ROUTE) flow/trunk_route.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_trunk_access.log)
 
 trunk: trunk-access
 	$(call stage,$(FLOW_BUILD)/5_trunk.stamp, \

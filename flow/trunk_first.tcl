@@ -500,8 +500,33 @@ proc cover {holes die} {
     }
   }
   # M6 keeps 72 nm from wide metal, such as the M6 supply straps, which is more than the trunk
-  # rule's double spacing, so the straps need no cover of their own.
-  puts "Obstructions: [llength $obstructions] on M2 to M5"
+  # rule's double spacing. The 96 nm between the VSS and the VDD strap of a pair hold no wire at
+  # that spacing, but the router still ran trunks there and left 62 of the fifth attempt's markers
+  # in those gaps, so each gap is closed on M6.
+  set gaps 0
+  set straps {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m6 && [$sbox getDX] > [$sbox getDY]} {
+          lappend straps [list [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+  }
+  foreach lower $straps {
+    lassign $lower lylo lyhi lxlo lxhi
+    foreach upper $straps {
+      lassign $upper uylo uyhi uxlo uxhi
+      set gap [expr {$uylo - $lyhi}]
+      set xlo [expr {max($lxlo, $uxlo)}]
+      set xhi [expr {min($lxhi, $uxhi)}]
+      if {$gap <= 0 || $gap >= 200 || $xhi <= $xlo} continue
+      lappend obstructions [odb::dbObstruction_create $block $m6 $xlo $lyhi $xhi $uylo]
+      incr gaps
+    }
+  }
+  puts "Obstructions: [llength $obstructions] on M2 to M6, $gaps of them in the gaps of M6 strap pairs"
   if {[info exists ::env(TRUNK_DRY)]} { puts "dry run ends before the route"; exit 0 }
 
   # SIGNAL NETS SET ASIDE
@@ -750,8 +775,9 @@ set_global_routing_layer_adjustment M3 0.35
 foreach net $conflicts { odb::dbWire_destroy [$net getWire] }
 global_route -congestion_report_file $reports/congestion_first_signals.rpt -verbose -allow_congestion \
   -congestion_iterations 10
+# Pin access runs again here: the access session's access points predate the held trunks, and
+# with them the router stopped on a scan input without an access point (DRT-1231).
 detailed_route \
-  -no_pin_access \
   -output_drc $reports/5_first_signals_drc.rpt \
   -drc_report_iter_step 5 \
   -droute_end_iter 30 \

@@ -10,7 +10,9 @@ if {$step eq "route" && (![string is integer -strict $pass] || $pass < 1)} {
   error "trunk route: TRUNK_PASS is $pass, not a pass number from 1"
 }
 if {$step eq "access"} {
-  open_stage 5_hold.odb
+  # The access session reads the hold ECO's database, or the one that TRUNK_SOURCE names, such as
+  # the trunk spread's 5_spread.odb (flow/trunk_spread.tcl).
+  open_stage [expr {[info exists ::env(TRUNK_SOURCE)] ? $::env(TRUNK_SOURCE) : "5_hold.odb"}]
 } elseif {$pass == 1} {
   open_stage 5_trunk_access.odb
 } else {
