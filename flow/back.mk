@@ -119,7 +119,7 @@ trunks-first: trunk-access
 	  TRUNK_STEP=trunks $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_trunks.log)
 	$(call stage,$(FLOW_BUILD)/5_first.stamp, \
 	  $(FLOW_BUILD)/5_first_trunks.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
-	  flow/rule_padding.tcl,, \
+	  flow/rule_padding.tcl flow/signals_no_access.txt,, \
 	  TRUNK_STEP=signals $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_signals.log)
 
 # The final views come from the hold ECO's database, or from another routed database named by

@@ -489,9 +489,9 @@ proc cover {holes die} {
       [expr {min($hxhi + $grow, $x + $m5_window_x)}] [expr {min($hyhi + $grow, $y + $m5_window_y)}]]
   }
   set obstructions {}
-  foreach name {M2 M3 M4 M5} {
+  foreach name {M2 M3 M4} {
     set layer [$tech findLayer $name]
-    set open [dict get [list M2 $m2_holes M3 $upper_holes M4 $upper_holes M5 $m5_windows] $name]
+    set open [dict get [list M2 $m2_holes M3 $upper_holes M4 $upper_holes] $name]
     foreach rectangle [cover $open $die] {
       lassign $rectangle x0 y0 x1 y1
       if {$x1 > $x0 && $y1 > $y0} {
@@ -499,6 +499,66 @@ proc cover {holes die} {
       }
     }
   }
+  # M5 FENCE
+  # The router counts an obstruction as wide metal, from which M5 keeps 72 nm, so an obstruction
+  # around a window left most of the fifth attempt's markers (1,637 of 2,436 after the second round
+  # of the sixth attempt's first run were M5 spacing to an obstruction). M5 is closed instead by a
+  # fence: a wire of minimum width on every M5 track, on a special net of its own, broken where a
+  # track runs through a window, so that M5 metal in a window keeps only the minimum spacing to
+  # the fence. Tracks under the M5 supply straps get no fence. The fence goes after the route.
+  set fence [odb::dbNet_create $block trunk_fence]
+  $fence setSpecial
+  set fence_wire [odb::dbSWire_create $fence ROUTED]
+  set m5_half [expr {[$m5 getWidth] / 2}]
+  set m5_straps {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m5 && [$sbox getDY] > [$sbox getDX]} {
+          lappend m5_straps [list [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+  }
+  set free_by_track {}
+  foreach window $m5_windows {
+    lassign $window wxlo wylo wxhi wyhi
+    set first [expr {max(0, ($wxlo - $m5_x0) / $m5_pitch)}]
+    for {set index $first} {$m5_x0 + $index * $m5_pitch < $wxhi} {incr index} {
+      set x [expr {$m5_x0 + $index * $m5_pitch}]
+      if {$x > $wxlo} { dict lappend free_by_track $index [list $wylo $wyhi] }
+    }
+  }
+  set fence_boxes 0
+  set index 0
+  foreach x $m5_xs {
+    set under 0
+    foreach strap $m5_straps {
+      if {$x + $m5_half > [lindex $strap 0] - $m5_half && $x - $m5_half < [lindex $strap 1] + $m5_half} {
+        set under 1
+        break
+      }
+    }
+    if {!$under} {
+      set cursor [$die yMin]
+      set free [expr {[dict exists $free_by_track $index] ? [dict get $free_by_track $index] : {}}]
+      foreach interval [lsort -integer -index 0 $free] {
+        lassign $interval a b
+        if {$a > $cursor} {
+          odb::dbSBox_create $fence_wire $m5 [expr {$x - $m5_half}] $cursor [expr {$x + $m5_half}] $a NONE
+          incr fence_boxes
+        }
+        if {$b > $cursor} { set cursor $b }
+      }
+      if {$cursor < [$die yMax]} {
+        odb::dbSBox_create $fence_wire $m5 [expr {$x - $m5_half}] $cursor [expr {$x + $m5_half}] [$die yMax] NONE
+        incr fence_boxes
+      }
+    }
+    incr index
+  }
+  puts "M5 fence: $fence_boxes wires on [llength $m5_xs] tracks, [dict size $free_by_track] tracks through windows"
+
   # M6 keeps 72 nm from wide metal, such as the M6 supply straps, which is more than the trunk
   # rule's double spacing. The 96 nm between the VSS and the VDD strap of a pair hold no wire at
   # that spacing, but the router still ran trunks there and left 62 of the fifth attempt's markers
@@ -526,7 +586,7 @@ proc cover {holes die} {
       incr gaps
     }
   }
-  puts "Obstructions: [llength $obstructions] on M2 to M6, $gaps of them in the gaps of M6 strap pairs"
+  puts "Obstructions: [llength $obstructions] on M2 to M4 and M6, $gaps of them in the gaps of M6 strap pairs"
   if {[info exists ::env(TRUNK_DRY)]} { puts "dry run ends before the route"; exit 0 }
 
   # SIGNAL NETS SET ASIDE
@@ -598,16 +658,21 @@ foreach net $route_nets {
 puts "Trunk pins given guides of their own: $covered_pins"
 
 
+  # Seven rounds: in the sixth attempt's second run on 10 threads the markers went 2,688, 508,
+  # 259, 80, 65, 60, 60, and the eighth round (stubborn tiles) had not ended after 22 minutes. Of
+  # the 60 markers, 22 lay against the M5 fence and 35 against the M3 and M4 covers, both of which
+  # go after the route.
   detailed_route \
     -no_pin_access \
     -drc_report_iter_step 1 \
     -output_drc $reports/5_first_trunks_drc.rpt \
-    -droute_end_iter 8 \
+    -droute_end_iter 6 \
     -verbose 1
   save_stage 5_first_trunks_routed.odb
 
   # RESTORE
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  odb::dbNet_destroy $fence
   dict for {net wire} $aside {
     $net clearSpecial
     if {[$net getWire] ne "NULL"} { error "trunks first: set-aside net [$net getName] was given a wire" }
@@ -775,13 +840,50 @@ set_global_routing_layer_adjustment M3 0.35
 foreach net $conflicts { odb::dbWire_destroy [$net getWire] }
 global_route -congestion_report_file $reports/congestion_first_signals.rpt -verbose -allow_congestion \
   -congestion_iterations 10
-# Pin access runs again here: the access session's access points predate the held trunks, and
-# with them the router stopped on a scan input without an access point (DRT-1231).
-detailed_route \
-  -output_drc $reports/5_first_signals_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 30 \
-  -verbose 1
+# Pin access runs again here, since the access session's access points predate the held trunks.
+# The router still stopped in its third round on a scan input without an access point (DRT-1231),
+# on a net whose wire the session had kept, with the access session's access points and with new
+# ones alike. As 'signoff help closing' advises for such a stop, the nets of the named pins lose
+# their wires and the route starts again, up to five times. The pins that stopped earlier runs
+# are listed in flow/signals_no_access.txt, and their nets lose their wires before the first route.
+proc pin_net {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "trunks first: $name is no pin name" }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { error "trunks first: no instance $inst_name" }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "trunks first: no net on $name" }
+  return [$iterm getNet]
+}
+# Pin names hold backslashes, so the list is split as text, not read as a Tcl list.
+set channel [open flow/signals_no_access.txt]
+set no_access {}
+foreach line [split [read $channel] "\n"] {
+  if {[string index [string trim $line] 0] ne "#"} { lappend no_access {*}[regexp -all -inline {\S+} $line] }
+}
+close $channel
+for {set try 1} {1} {incr try} {
+  foreach name $no_access {
+    set net [pin_net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "no access point: [$net getName], the net of $name, loses its wire"
+    }
+  }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/5_first_signals_drc.rpt \
+      -drc_report_iter_step 5 \
+      -droute_end_iter 30 \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$try >= 6 || ![llength $pins]} { error "trunks first: detailed route failed: $message" }
+  foreach {match name} $pins { lappend no_access $name }
+  puts "detailed route stopped on pins without access points ([join $no_access {, }]); route $try of 6"
+}
 save_stage 5_first_signals_routed.odb
 
 # RESTORE
