@@ -193,8 +193,12 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        markers (``11_trunk_holes.rst``); routing every trunk net first with
        the signal wires set aside and M5 open at one window a pin left 110
        shapes on 34 nets but 557 router markers, mostly on the FIFO entries'
-       clock buffers in the south rows (``12_trunks_first.rst``). The rule
-       stays open after five attempts.
+       clock buffers in the south rows (``12_trunks_first.rst``); spreading
+       the cells on trunk nets first and closing M5 by a fence of wires left
+       101 shapes and 60 router markers, 57 of them against the temporary
+       covers, but the signal route around the held trunks stops on scan
+       inputs without an access point (``13_trunk_spread.rst``). The rule
+       stays open after six attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
        the 750 windows, after the M7 supply strap ends were extended
        (``build/signoff/twite_ldc_r4``, and again in ``build/signoff/twite_ldc_r5``).

@@ -83,7 +83,8 @@ TRUNK_PASSES := 1
 # The sixth attempt moves the buffers and clock gates on trunk nets out of the rows under the M6
 # strap pairs, their trunk pins out from under the M5 strap pairs, and apart from each other, before
 # the pin access session (flow/trunk_spread.tcl, runs/13_trunk_spread.rst). TRUNK_SOURCE=5_hold.odb
-# gives the pin access session the hold ECO's database, as in the fourth and fifth attempts.
+# gives the pin access session the hold ECO's database, as in the fourth and fifth attempts; make
+# trunk needs it, since the spread takes the wires of the moved cells' nets, which that stage holds.
 TRUNK_SOURCE ?= 5_spread.odb
 
 trunk-spread: eco-hold
@@ -106,12 +107,13 @@ trunk: trunk-access
 	    2>&1 | tee $(LOG_DIR)/5_trunk_pass$(pass).log) \
 	  && cp $(FLOW_BUILD)/5_trunk_pass$(lastword $(TRUNK_PASSES)).odb $(FLOW_BUILD)/5_trunk.odb)
 
-# The fifth attempt routes every trunk net first on the die without signal wires, through the
-# same pin holes with M5 open only at one cut site a pin, and then the signal nets that meet the
-# trunks again around them (flow/trunk_first.tcl, runs/12_trunks_first.rst). Its trunk session
-# left router markers, and its signal session stopped in its third round on a scan input without
-# an access point (DRT-1231), so the final views stay on the hold ECO's database;
-# ROUTED_DB=build/flow/5_first.odb takes this stage's instead.
+# The fifth and sixth attempts route every trunk net first on the die without signal wires,
+# through the same pin holes with M5 open only at one cut site a pin, and then the signal nets
+# that meet the trunks again around them (flow/trunk_first.tcl, runs/12_trunks_first.rst,
+# runs/13_trunk_spread.rst). The sixth starts from the trunk spread and closes M5 by a fence of
+# wires. Its trunk session left 60 router markers and 88 shapes below M6 away from their pins, and
+# its signal session stops on scan inputs without an access point (DRT-1231), so the final views
+# stay on the hold ECO's database; ROUTED_DB=build/flow/5_first.odb takes this stage's instead.
 trunks-first: trunk-access
 	$(call stage,$(FLOW_BUILD)/5_first_trunks.stamp, \
 	  $(FLOW_BUILD)/5_trunk_access.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \

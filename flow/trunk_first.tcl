@@ -2,12 +2,13 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 # TRUNKS FIRST
 # The trunk nets are routed before the signal nets around them, in two sessions on the placement
-# and netlist of the hold ECO, after the pin access session of flow/trunk_route.tcl
-# (TRUNK_STEP=access):
+# and netlist of the hold ECO, with the cells on trunk nets spread by flow/trunk_spread.tcl, after
+# the pin access session of flow/trunk_route.tcl (TRUNK_STEP=access):
 #   TRUNK_STEP=trunks  every trunk net is routed on a die without signal wires: the signal nets'
 #                      wires are set aside and the nets made special, so that neither router
 #                      touches them, and M2 to M4 are closed except for pin holes cut apart
-#                      between nets, and M5 except for a window around one cut site a pin.
+#                      between nets, and M5, by a fence of minimum-width wires, except for a
+#                      window around one cut site a pin.
 #                      Afterwards the signal wires come back as they were, and the trunk wires
 #                      overlap some of them.
 #   TRUNK_STEP=signals the trunk nets are held as fixed metal, with obstructions on M6 and M7 one
@@ -15,10 +16,11 @@ set ::clock_tree_built 1
 #                      double spacing; the signal nets whose wires meet a trunk shape or such an
 #                      obstruction lose their wires and are routed again around the trunks.
 # The earlier attempts routed the trunk nets among the signal wires, which left them too little
-# room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). This one is the fifth
-# (runs/12_trunks_first.rst): its trunk session left router markers, concentrated on the clock
-# nets of the FIFO entries in the south rows, and its signal session stopped in its third round
-# on a scan input without an access point (DRT-1231).
+# room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). The fifth attempt
+# (runs/12_trunks_first.rst) closed M5 by obstructions: its trunk session left router markers,
+# concentrated on the clock nets of the FIFO entries in the south rows, and its signal session
+# stopped in its third round on a scan input without an access point (DRT-1231). The sixth
+# (runs/13_trunk_spread.rst) spreads the cells first and closes M5 by the fence.
 set step $::env(TRUNK_STEP)
 if {$step ni {trunks signals}} { error "trunks first: TRUNK_STEP is $step, not trunks or signals" }
 open_stage [expr {$step eq "trunks" ? "5_trunk_access.odb" : "5_first_trunks.odb"}]

@@ -292,3 +292,36 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 4,449, then 2,163 down to 557; 34 nets with 110 shapes below M6 away from pins
      - 
      - ``12_trunks_first.rst``
+   * - trunk spread, then the trunk session with obstruction windows and the M6 strap gaps closed
+       (stopped in the third round)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 4,052, 2,436, 1,944
+     - 
+     - ``13_trunk_spread.rst``
+   * - trunk spread, then the trunk session with the M5 fence, 10 threads (stopped in the eighth
+       round)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 2,688, 508, 259, 80, 65, 60, 60
+     - 
+     - ``13_trunk_spread.rst``
+   * - as above, seven rounds on 14 threads, ``make trunks-first`` trunk session (not taken into
+       the final views)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 2,688, 508, 259, 80, 65, 60, 60; 71 nets with 88 shapes below M6 away from pins (audit: 101)
+     - 
+     - ``13_trunk_spread.rst``

@@ -12,7 +12,7 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 The picture is the routed and filled database of the third pass (`build/flow/6_final.odb`, drawn by
 `flow/image.tcl` at a width of 700 pixels).
 
-**Sign-off passes, and one manufacturability rule is open after five attempts.** The third pass repaired clock
+**Sign-off passes, and one manufacturability rule is open after six attempts.** The third pass repaired clock
 slew and skew on the routed design, added a hold ECO, extended the M7 supply strap ends and removed a time-0 race
 from the testbench. The whole run `signoff run signoff/twite_ldc.toml -j 11 --record --out build/signoff/twite_ldc_r4`
 on the final database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
@@ -21,8 +21,9 @@ build/signoff/twite_ldc_r5` on the same database, which compared its figures wit
 SIGNOFF PASS (29 checks passed, record among them). The project's own audit of the routed database still fails
 the trunk rule. A third attempt, which routed the trunk nets alone with the other nets held, missed it
 (`runs/10_trunk_route.rst`), and so did a fourth, which routed only the offending nets through pin holes cut
-apart (`runs/11_trunk_holes.rst`), and a fifth, which routed every trunk net first with the signal wires set
-aside (`runs/12_trunks_first.rst`). The block therefore does not meet every requirement, and the rule stands in
+apart (`runs/11_trunk_holes.rst`), a fifth, which routed every trunk net first with the signal wires set
+aside (`runs/12_trunks_first.rst`), and a sixth, which first spread the cells on trunk nets apart and closed M5 by
+a fence of wires (`runs/13_trunk_spread.rst`). The block therefore does not meet every requirement, and the rule stands in
 `signoff/pending` with the figure of the final database.
 
 ## Targets
@@ -33,8 +34,9 @@ and the hold ECO) and `dd72190` (M7 strap ends), built by `make finish` in `buil
 `da3b3b5` for gate simulation. Sign-off figures are from the two whole runs named above, on that database, which gave
 the same figures; they are in `runs/signoff.csv` (written by the first, with `--record`, and compared by the second). The own checks ran on the same database
 with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass, and
-`10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`, `11_trunk_holes.rst`
-and `12_trunks_first.rst` for the fourth and fifth attempts, whose databases were not taken into the final views). The audit's trunk
+`10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`, `11_trunk_holes.rst`,
+`12_trunks_first.rst` and `13_trunk_spread.rst` for the fourth to sixth attempts, whose databases were not taken into
+the final views). The audit's trunk
 spacing rule (1b) was added at commit `57c0484` and ran on the same database.
 
 | Target | Specification | Measured | Run |
@@ -76,7 +78,7 @@ Open, in `signoff/pending` and `runs/`:
 - The trunk rule: 2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
   25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. The audit also lists 8 former
   leaf drivers whose registers the ECO moved to other leaves, so that they drive nothing and have no wires.
-  Five attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
+  Six attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
   nets among the others; routing the trunk nets alone with every other net held and M2 to M5 closed away from
   trunk pins, which reached 0 router markers but 5,896 failing shapes, because a hole around one net's pin was
   open to every trunk net; `make trunk` as it stands, which routes only the offending nets, with the holes of
@@ -89,13 +91,21 @@ Open, in `signoff/pending` and `runs/`:
   aside, M2 to M4 closed except the cut holes and M5 except a window around one cut site a pin. It left 34 nets
   with 110 offending shapes by the stage's count, the fewest yet, but 557 router markers, 344 of them in the south
   rows and most on the clock nets of the FIFO entries, whose buffers stand packed in neighbouring rows under the M6
-  supply straps, where the router found no legal way through their cut holes and windows. What limits the rule is that OpenROAD's detailed
+  supply straps, where the router found no legal way through their cut holes and windows; and the sixth, the same
+  session after `make trunk-spread` had moved 1,524 of the 3,048 buffers and clock gates on trunk nets (2.26 um on
+  average) out of the rows under the M6 strap pairs and apart from each other, with M5 closed by a fence of
+  minimum-width wires, which the router does not count as wide metal, instead of obstructions. Its trunk session
+  left 71 nets with 88 offending shapes by the stage's count (101 in the audit) and 60 router markers, 57 of them
+  against the covers and the fence, which go after the route, and none of its M7 trunk segments off track index 2.
+  Its signal session, which routes the signal nets again around the held trunks, stops in its third round on scan
+  inputs without an access point (DRT-1231) on nets whose wires it had kept, one new pin a route; it starts again
+  with those nets unrouted, as 'signoff help closing' advises. What limits the rule is that OpenROAD's detailed
   router has no layer range per net, and reads the global router's clock layer range only through guides, which
   it may leave; the flow closes the lower layers by obstructions, which apply to every net. Where a hole is open,
   the router jogs on M5, since trunks on M7 may use only one track in four; where the holes are closed down to
-  one M5 window a pin, the router's markers gather at the packed clock buffers of the south rows. The untried step is a
-  placement change: spreading those buffers, or keeping them out from under the strap pairs, before the clock
-  stage's legalization, which routes the whole block again. The double spacing,
+  one M5 window a pin, the router's markers gather at the packed clock buffers of the south rows. Not tried: keeping
+  those cells out from under the strap pairs and apart at the clock stage's own legalization, and routing the
+  trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
   spacing rule passes.
 - Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
@@ -121,13 +131,13 @@ line that counts the steps that passed and failed.
 four-state reset simulation, the scan shift simulation, the routed audit, the floorplan and target checks, each
 with its bad-input run that must fail. A whole run takes hours, mostly gate simulation and DRC. Other targets:
 `make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `extract-eco`,
-`eco-hold`, `finish`, `trunk-access`, `trunk`, `trunks-first`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
+`eco-hold`, `finish`, `trunk-spread`, `trunk-access`, `trunk`, `trunks-first`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
 extraction of the routed database, then the hold ECO on the extraction of the ECO's routing, and writes the final
 views from the hold ECO's database. `make trunk` routes again, in passes, the trunk nets that break the trunk
-rule on the hold ECO's database (`runs/11_trunk_holes.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb`
-takes its database instead. `make trunks-first` routes every trunk net first on the hold ECO's placement with the
-signal wires set aside, then the signal nets that meet the new trunks (`runs/12_trunks_first.rst`; its signal
-session stopped on a scan input without an access point); `ROUTED_DB=build/flow/5_first.odb` takes its database. A stage runs again when the content of its inputs
+rule on the hold ECO's database with `TRUNK_SOURCE=5_hold.odb` (`runs/11_trunk_holes.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb`
+takes its database instead. `make trunks-first` spreads the cells on trunk nets (`make trunk-spread`), routes every
+trunk net first with the signal wires set aside, then the signal nets that meet the new trunks
+(`runs/12_trunks_first.rst`, `runs/13_trunk_spread.rst`); `ROUTED_DB=build/flow/5_first.odb` takes its database. A stage runs again when the content of its inputs
 changes.
 
 | Folder | Contents |
