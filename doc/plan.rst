@@ -421,8 +421,9 @@ trunk nets out of the rows under the M6 strap pairs and apart from each other fi
 (``make trunk-spread``), and closing M5 by a fence of minimum-width wires, which the
 router does not count as wide metal, left 60 router markers, almost all against
 the temporary covers, and 101 offending shapes in the audit, but the signal route
-around the held trunks stops on scan inputs without an access point (run record
-``13_trunk_spread.rst``). The final views therefore keep the hold ECO's database.
+around the held trunks stalled at about 1,400 markers, most against the spacing
+obstructions around the trunks, and stopped on scan inputs without an access point
+(run record ``13_trunk_spread.rst``). The final views therefore keep the hold ECO's database.
 
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire

@@ -140,3 +140,59 @@ and ``u_input_decoder.active_coefs[231]``), after 13,969 and 1,000 markers. The 
 their nets' wires away and started the route again, as 'signoff help closing' advises for such a
 stop, and was stopped in that second route to give its cores to run 3. Two of the three pins lie
 under an M6 trunk wire, the third 0.54 um from the nearest trunk shape; the cause was not found.
+
+On run 3's trunk database (``build/flow_s6/5_first_trunks.odb``), with the
+three pins above in ``flow/signals_no_access.txt``, the signal session on 14 threads read
+(``build/flow_s6/logs/signals.log``)::
+
+  Trunk nets: 1089, 0 without wire, 88 shapes below M6 away from their pins
+  Trunk metal: 100718 boxes, 28507 on M6 and M7
+  Signal nets whose wires meet trunk metal or its spacing: 2484
+  Held trunk nets: 1089, 48078 special boxes, 28507 spacing obstructions
+
+The 1,828 nets that the spread took the wires of were routed as well. Its routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Markers after each round
+     - Stop
+   * - 1
+     - 19,429, 1,169
+     - third round, DRT-1231 on ``u_line_window.tail_entry[23]``/SI
+   * - 2
+     - 20,421, 2,149, 1,744, 1,397, then 1,388 from the fifth round to the twelfth
+     - thirteenth round, DRT-1231 on ``u_input_decoder.u_pixel_fifo.g_entry[4].entry[49]``/SI
+   * - 3
+     - 
+     - stopped by hand at its start
+
+The second route made no progress from its fifth round on. After its sixth round
+(``5_first_signals_drc.rpt-5.rpt``) its 1,388 markers were: 485 M6 spacing, 477 of them against
+the spacing obstructions around the trunks, 175 V5 cut spacing, 144 M2 end-of-line keep-out, 134
+rechecks on M2 and M3, 79 V3 cut spacing, 77 M2 shorts, and smaller groups; 199 lay below
+y = 20 um. The
+spacing obstructions stand 32 nm around the trunk metal on M6 and M7, so that signal wires keep
+the trunk rule's double spacing, but the router counts them as wide metal too and keeps 72 nm
+from them, which is more than the rule needs. The fence of the trunk session is the way round
+that on M5; on M6 and M7 it was not tried. Each DRT-1231 stop named a scan input of a flop whose
+net kept its wire, and each restart cost 25 to 35 minutes, so the session gave no database. The
+two pins of this run were added to ``flow/signals_no_access.txt`` afterwards.
+
+Diagnosis
+---------
+
+The spread and the fence settled most of the trunk session's trouble: 60 markers against 557, all
+but three against the temporary covers and the fence, and 101 offending shapes in the audit
+against 182. The shapes that remain are short M3 and M4 pieces where the router ran a trunk into
+the covered area beside a pin hole. The signal route around the held trunks is now the open step:
+its spacing obstructions count as wide metal and leave about 1,400 markers that the router does
+not clear, and it stops on scan inputs without an access point on nets that kept their wires.
+The final views therefore keep the hold ECO's database, and the rule stays open after six
+attempts.
+
+What was not tried: spacing shapes of minimum width around the held trunks on M6 and M7 in place
+of the obstructions; routing every signal net again instead of only those that meet the trunks,
+which 'signoff help closing' names for the DRT-1231 stops; keeping the cells on trunk nets apart
+at the clock stage's own legalization; and routing the trunks first within the main flow.

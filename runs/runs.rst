@@ -325,3 +325,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 2,688, 508, 259, 80, 65, 60, 60; 71 nets with 88 shapes below M6 away from pins (audit: 101)
      - 
      - ``13_trunk_spread.rst``
+   * - signal session around the held trunks of the run above (stopped by hand in its third route,
+       after DRT-1231 stops in the first two)
+     - 2
+     - signal route
+     - 
+     - 
+     - 
+     - 
+     - 19,429, 1,169; then 20,421, 2,149, 1,744, 1,397, 1,388 to the thirteenth round
+     - 
+     - ``13_trunk_spread.rst``

@@ -97,15 +97,19 @@ Open, in `signoff/pending` and `runs/`:
   minimum-width wires, which the router does not count as wide metal, instead of obstructions. Its trunk session
   left 71 nets with 88 offending shapes by the stage's count (101 in the audit) and 60 router markers, 57 of them
   against the covers and the fence, which go after the route, and none of its M7 trunk segments off track index 2.
-  Its signal session, which routes the signal nets again around the held trunks, stops in its third round on scan
-  inputs without an access point (DRT-1231) on nets whose wires it had kept, one new pin a route; it starts again
-  with those nets unrouted, as 'signoff help closing' advises. What limits the rule is that OpenROAD's detailed
+  Its signal session, which routes the signal nets again around the held trunks, stalled at 1,388 router markers,
+  485 of them M6 spacing, mostly against the spacing obstructions that keep signal wires at the double spacing
+  from the trunks and that the router counts as wide metal, and it stopped on scan inputs without an access point
+  (DRT-1231) on nets whose wires it had kept, one new pin a route, so it gave no database. What limits the rule is
+  that OpenROAD's detailed
   router has no layer range per net, and reads the global router's clock layer range only through guides, which
-  it may leave; the flow closes the lower layers by obstructions, which apply to every net. Where a hole is open,
-  the router jogs on M5, since trunks on M7 may use only one track in four; where the holes are closed down to
-  one M5 window a pin, the router's markers gather at the packed clock buffers of the south rows. Not tried: keeping
-  those cells out from under the strap pairs and apart at the clock stage's own legalization, and routing the
-  trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
+  it may leave; the flow closes the lower layers by obstructions, which apply to every net and which the router
+  counts as wide metal. Where a hole is open, the router jogs on M5, since trunks on M7 may use only one track in
+  four; where the holes are closed down to one M5 window a pin, the trunk session now converges, but the signal
+  route around the held trunks does not. Not tried: spacing shapes of minimum width around the held trunks in
+  place of the obstructions; routing every signal net again around them; keeping the cells on trunk nets apart at
+  the clock stage's own legalization; and routing the trunks first within the main flow, ahead of the signal
+  route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
   spacing rule passes.
 - Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
