@@ -197,8 +197,8 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        the cells on trunk nets first and closing M5 by a fence of wires left
        101 shapes and 60 router markers, 57 of them against the temporary
        covers, but the signal route around the held trunks stalled at 1,388
-       markers and stopped on scan inputs without an access point
-       (``13_trunk_spread.rst``). The rule
+       markers and stopped on scan inputs without an access point, and at
+       286 with a ring of wires around the trunks (``13_trunk_spread.rst``). The rule
        stays open after six attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
        the 750 windows, after the M7 supply strap ends were extended

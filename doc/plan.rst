@@ -422,7 +422,8 @@ trunk nets out of the rows under the M6 strap pairs and apart from each other fi
 router does not count as wide metal, left 60 router markers, almost all against
 the temporary covers, and 101 offending shapes in the audit, but the signal route
 around the held trunks stalled at about 1,400 markers, most against the spacing
-obstructions around the trunks, and stopped on scan inputs without an access point
+obstructions around the trunks, and stopped on scan inputs without an access point;
+with a ring of minimum-width wires in place of the obstructions it stalled at 286
 (run record ``13_trunk_spread.rst``). The final views therefore keep the hold ECO's database.
 
 Clock wires above the leaf level stay at minimum width (0.032 um) with double

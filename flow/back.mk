@@ -113,8 +113,8 @@ trunk: trunk-access
 # runs/13_trunk_spread.rst). The sixth starts from the trunk spread and closes M5 by a fence of
 # wires. Its trunk session left 60 router markers and 88 shapes below M6 away from their pins, and
 # its signal session stalled at 1,388 markers and stopped on scan inputs without an access point
-# (DRT-1231), so the final views stay on the hold ECO's database; ROUTED_DB=build/flow/5_first.odb
-# takes this stage's instead.
+# (DRT-1231), and with a ring of wires around the trunks at 286, so the final views stay on the
+# hold ECO's database; ROUTED_DB=build/flow/5_first.odb takes this stage's instead.
 trunks-first: trunk-access
 	$(call stage,$(FLOW_BUILD)/5_first_trunks.stamp, \
 	  $(FLOW_BUILD)/5_trunk_access.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \

@@ -11,10 +11,10 @@ set ::clock_tree_built 1
 #                      window around one cut site a pin.
 #                      Afterwards the signal wires come back as they were, and the trunk wires
 #                      overlap some of them.
-#   TRUNK_STEP=signals the trunk nets are held as fixed metal, with obstructions on M6 and M7 one
-#                      minimum spacing around their metal there, which keeps the trunk rule's
-#                      double spacing; the signal nets whose wires meet a trunk shape or such an
-#                      obstruction lose their wires and are routed again around the trunks.
+#   TRUNK_STEP=signals the trunk nets are held as fixed metal, with a ring of minimum-width wires
+#                      one minimum spacing wide around their metal on M6 and M7, which keeps the
+#                      trunk rule's double spacing; the signal nets whose wires meet a trunk shape
+#                      or its ring lose their wires and are routed again around the trunks.
 # The earlier attempts routed the trunk nets among the signal wires, which left them too little
 # room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). The fifth attempt
 # (runs/12_trunks_first.rst) closed M5 by obstructions: its trunk session left router markers,
@@ -826,11 +826,28 @@ foreach net $trunk_nets {
   $wire detach
   dict set detached $net $wire
 }
+# The double spacing around the held trunks on M6 and M7 is kept by a ring of minimum-width wires
+# around each trunk box, on a special net of its own, so that a signal wire at the minimum spacing
+# from the ring stands twice that from the trunk. Spacing obstructions did the same in the sixth
+# attempt's first signal session, but the router counts an obstruction as wide metal and keeps
+# 72 nm from it, and 477 of its 1,388 markers were M6 spacing to them (runs/13_trunk_spread.rst).
 set obstructions {}
+set ring [odb::dbNet_create $block trunk_ring]
+$ring setSpecial
+set ring_wire [odb::dbSWire_create $ring ROUTED]
+set ring_boxes 0
 foreach halo $halos {
-  lappend obstructions [odb::dbObstruction_create $block {*}$halo]
+  lassign $halo layer xlo ylo xhi yhi
+  # The halo is the trunk box grown by the spacing; the ring is the halo less the trunk box.
+  foreach strip [list \
+      [list $xlo $ylo [expr {$xlo + $spacing}] $yhi] [list [expr {$xhi - $spacing}] $ylo $xhi $yhi] \
+      [list [expr {$xlo + $spacing}] $ylo [expr {$xhi - $spacing}] [expr {$ylo + $spacing}]] \
+      [list [expr {$xlo + $spacing}] [expr {$yhi - $spacing}] [expr {$xhi - $spacing}] $yhi]] {
+    odb::dbSBox_create $ring_wire $layer {*}$strip NONE
+    incr ring_boxes
+  }
 }
-puts "Held trunk nets: [dict size $held], $boxes special boxes, [llength $obstructions] spacing obstructions"
+puts "Held trunk nets: [dict size $held], $boxes special boxes, $ring_boxes ring wires around them on M6 and M7"
 
 # ROUTE
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -890,6 +907,7 @@ save_stage 5_first_signals_routed.odb
 
 # RESTORE
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+odb::dbNet_destroy $ring
 set changed 0
 dict for {net signature} $held {
   foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }

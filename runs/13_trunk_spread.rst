@@ -176,9 +176,25 @@ y = 20 um. The
 spacing obstructions stand 32 nm around the trunk metal on M6 and M7, so that signal wires keep
 the trunk rule's double spacing, but the router counts them as wide metal too and keeps 72 nm
 from them, which is more than the rule needs. The fence of the trunk session is the way round
-that on M5; on M6 and M7 it was not tried. Each DRT-1231 stop named a scan input of a flop whose
+that on M5; the ring run below does the same on M6 and M7. Each DRT-1231 stop named a scan input of a flop whose
 net kept its wire, and each restart cost 25 to 35 minutes, so the session gave no database. The
 two pins of this run were added to ``flow/signals_no_access.txt`` afterwards.
+
+Ring run. The signal session was then run again on the same trunk database, on 11 threads
+beside a CI rehearsal, with the five pins of ``flow/signals_no_access.txt`` and a ring of
+minimum-width wires (32 nm) around each trunk box on M6 and M7, on a special net of its own, in
+place of the spacing obstructions: a signal wire at the minimum spacing from the ring stands
+twice that from the trunk. Log (``build/flow_s6/logs/signals.log``)::
+
+  Held trunk nets: 1089, 48078 special boxes, 114028 ring wires around them on M6 and M7
+
+Its markers after each round were 20,258, 1,671, 1,256, 364, 295, 286, and then 286 to the
+eleventh round, against the obstructions' 20,421, 2,149, 1,744, 1,397 and 1,388. After the eleventh
+(``5_first_signals_drc.rpt-10.rpt``) 142 of the 286 named the ring, 134 of them M6 spacing, and
+144 lay between nets: 39 M2 and 21 M3 end-of-line keep-out, 29 V3 cut spacing, 15 M2 shorts and
+smaller groups. Up to then it had not stopped on DRT-1231. It made no progress from its sixth
+round on, and it was stopped by hand in its twelfth round at the end of the session's time, so
+it has no database; the ring's M6 markers were not examined shape by shape.
 
 Diagnosis
 ---------
@@ -187,12 +203,13 @@ The spread and the fence settled most of the trunk session's trouble: 60 markers
 but three against the temporary covers and the fence, and 101 offending shapes in the audit
 against 182. The shapes that remain are short M3 and M4 pieces where the router ran a trunk into
 the covered area beside a pin hole. The signal route around the held trunks is now the open step:
-its spacing obstructions count as wide metal and leave about 1,400 markers that the router does
-not clear, and it stops on scan inputs without an access point on nets that kept their wires.
+its spacing obstructions count as wide metal and left about 1,400 markers that the router did
+not clear, and the route stopped on scan inputs without an access point on nets that kept their
+wires. The ring in their place cut the markers to 286, half of them M6 spacing to the ring, but
+that route too stalled, and it was stopped without a database.
 The final views therefore keep the hold ECO's database, and the rule stays open after six
 attempts.
 
-What was not tried: spacing shapes of minimum width around the held trunks on M6 and M7 in place
-of the obstructions; routing every signal net again instead of only those that meet the trunks,
+What was not tried: routing every signal net again instead of only those that meet the trunks,
 which 'signoff help closing' names for the DRT-1231 stops; keeping the cells on trunk nets apart
 at the clock stage's own legalization; and routing the trunks first within the main flow.

@@ -336,3 +336,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 19,429, 1,169; then 20,421, 2,149, 1,744, 1,397, 1,388 to the thirteenth round
      - 
      - ``13_trunk_spread.rst``
+   * - signal session again, with a ring of minimum-width wires around the held trunks in place of
+       the spacing obstructions (stopped by hand in its twelfth round)
+     - 2
+     - signal route
+     - 
+     - 
+     - 
+     - 
+     - 20,258, 1,671, 1,256, 364, 295, 286, then 286 to the eleventh round
+     - 
+     - ``13_trunk_spread.rst``

@@ -100,14 +100,15 @@ Open, in `signoff/pending` and `runs/`:
   Its signal session, which routes the signal nets again around the held trunks, stalled at 1,388 router markers,
   485 of them M6 spacing, mostly against the spacing obstructions that keep signal wires at the double spacing
   from the trunks and that the router counts as wide metal, and it stopped on scan inputs without an access point
-  (DRT-1231) on nets whose wires it had kept, one new pin a route, so it gave no database. What limits the rule is
-  that OpenROAD's detailed
+  (DRT-1231) on nets whose wires it had kept, one new pin a route, so it gave no database. With a ring of
+  minimum-width wires around the held trunks in place of those obstructions, it came down to 286 markers and
+  stalled there, half of them M6 spacing to the ring, and it was stopped without a database at the end of the
+  session. What limits the rule is that OpenROAD's detailed
   router has no layer range per net, and reads the global router's clock layer range only through guides, which
   it may leave; the flow closes the lower layers by obstructions, which apply to every net and which the router
   counts as wide metal. Where a hole is open, the router jogs on M5, since trunks on M7 may use only one track in
   four; where the holes are closed down to one M5 window a pin, the trunk session now converges, but the signal
-  route around the held trunks does not. Not tried: spacing shapes of minimum width around the held trunks in
-  place of the obstructions; routing every signal net again around them; keeping the cells on trunk nets apart at
+  route around the held trunks does not. Not tried: routing every signal net again around the held trunks; keeping the cells on trunk nets apart at
   the clock stage's own legalization; and routing the trunks first within the main flow, ahead of the signal
   route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
