@@ -124,10 +124,14 @@ trunks-first: trunk-access
 	  $(FLOW_BUILD)/5_first_trunks.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
 	  flow/rule_padding.tcl flow/signals_no_access.txt,, \
 	  TRUNK_STEP=signals $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_signals.log)
+	$(call stage,$(FLOW_BUILD)/5_first_repair.stamp, \
+	  $(FLOW_BUILD)/5_first.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl,, \
+	  TRUNK_STEP=repair $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_repair.log)
 
 # The final views come from the hold ECO's database, or from another routed database named by
 # ROUTED_DB, such as build/flow/5_trunk.odb.
-ROUTED_STAGE = $(if $(filter %5_first.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))))
+ROUTED_STAGE = $(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \

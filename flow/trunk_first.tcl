@@ -15,6 +15,9 @@ set ::clock_tree_built 1
 #                      one minimum spacing wide around their metal on M6 and M7, which keeps the
 #                      trunk rule's double spacing; the signal nets whose wires meet a trunk shape
 #                      or its ring lose their wires and are routed again around the trunks.
+#   TRUNK_STEP=repair  every net is an ordinary net again, and the detailed router repairs the
+#                      markers that the signal session left against the held trunks, where it
+#                      may move trunk wires too; the shapes below M6 that this costs are counted.
 # The earlier attempts routed the trunk nets among the signal wires, which left them too little
 # room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). The fifth attempt
 # (runs/12_trunks_first.rst) closed M5 by obstructions: its trunk session left router markers,
@@ -22,8 +25,8 @@ set ::clock_tree_built 1
 # stopped in its third round on a scan input without an access point (DRT-1231). The sixth
 # (runs/13_trunk_spread.rst) spreads the cells first and closes M5 by the fence.
 set step $::env(TRUNK_STEP)
-if {$step ni {trunks signals}} { error "trunks first: TRUNK_STEP is $step, not trunks or signals" }
-open_stage [expr {$step eq "trunks" ? "5_trunk_access.odb" : "5_first_trunks.odb"}]
+if {$step ni {trunks signals repair}} { error "trunks first: TRUNK_STEP is $step, not trunks, signals or repair" }
+open_stage [dict get {trunks 5_trunk_access.odb signals 5_first_trunks.odb repair 5_first.odb} $step]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set reports $build_dir/reports
@@ -153,7 +156,7 @@ if {$step eq "trunks"} {
 
   # HOLES
   # As in flow/trunk_route.tcl: each pin's box grown by the access distance on M3 to M5 and by the
-  # M2 distance on M2, cut at the middle of the space between pins of different nets.
+  # M2 distance on M2, cut at the middle of the space between pins, of the same net or not.
 set pins {}
 foreach net $route_nets {
   foreach box [pin_boxes $net] { lappend pins [list $net {*}$box] }
@@ -182,7 +185,10 @@ foreach pin $pins {
       if {![dict exists $buckets "$bx $by"]} continue
       foreach other [dict get $buckets "$bx $by"] {
         lassign $other onet oxlo oylo oxhi oyhi
-        if {$onet eq $net || [dict exists $seen $other]} continue
+        # Pins of the same net are cut apart too: where their holes joined, the router linked
+        # the pins on M3 and M4, and 71 of the sixth attempt's 101 offending shapes were such
+        # links, beyond 1 um of either pin (runs/14_same_net_cuts.rst).
+        if {$other eq $pin || [dict exists $seen $other]} continue
         dict set seen $other 1
         # Space between the boxes on each axis, and the side on which the other pin stands.
         set space_x [expr {max($oxlo - $xhi, $xlo - $oxhi)}]
@@ -219,7 +225,7 @@ foreach pin $pins {
   lappend m2_holes $lower
 }
 if {$touching} { error "trunk route: $touching pairs of pins of different nets to route touch" }
-puts "Holes: [llength $upper_holes] pins of [llength $route_nets] nets, $cuts cuts between holes of different nets"
+puts "Holes: [llength $upper_holes] pins of [llength $route_nets] nets, $cuts cuts between holes"
 
 
   # CUT SITES
@@ -707,6 +713,50 @@ puts "Trunk pins given guides of their own: $covered_pins"
   exit 0
 }
 
+# REPAIR
+# The signal session's last markers lie where a signal wire and a held trunk wire cannot both stay
+# (runs/14_same_net_cuts.rst). Here the trunk wires are ordinary wires again, which the detailed
+# router keeps unless a marker lies near them. Every net is routed globally again, since the held
+# trunk nets lost their guides, and the nets that have wires keep them.
+if {$step eq "repair"} {
+  set before 0
+  foreach net $trunk_nets {
+    set strays [stray_shapes $net]
+    if {$strays < 0} { error "trunks first: trunk net [$net getName] has no wire before the repair" }
+    incr before $strays
+  }
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+  global_route -congestion_report_file $reports/congestion_first_repair.rpt -verbose -allow_congestion \
+    -congestion_iterations 10
+  detailed_route \
+    -output_drc $reports/5_first_repair_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1
+  set after 0
+  set stray_nets 0
+  set unrouted 0
+  foreach net $trunk_nets {
+    set strays [stray_shapes $net]
+    if {$strays < 0} {
+      incr unrouted
+    } elseif {$strays} {
+      incr after $strays
+      incr stray_nets
+      if {$stray_nets <= 30} { puts "strays: [$net getName] $strays" }
+    }
+  }
+  check_antennas -report_file $reports/first_repair_antennas.log
+  set channel [open $reports/5_first_repair_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "Trunks first, repair: $markers DRC markers; trunk shapes below M6 away from their pins $before before,\
+ $after after on $stray_nets nets; $unrouted trunk nets without wire"
+  save_stage 5_first_repair.odb
+  exit 0
+}
+
 # SIGNALS AROUND THE TRUNKS
 set unrouted 0
 set stray_total 0
@@ -802,13 +852,23 @@ proc wire_signature {net} {
 }
 
 
+# The held trunk metal goes onto one special net of its own, and the trunk nets' pins are
+# disconnected for the route. With the trunk nets themselves special and connected, the router's
+# write-back of the pin access that it runs here crashed in dbITerm::setAccessPoint after the
+# last round (runs/14_same_net_cuts.rst), as pin access did with held special nets in the third
+# attempt (runs/10_trunk_route.rst). A disconnected pin is an obstacle to the router, as the held
+# metal is. The clock ports stay on their nets, since the router's reading of the design crashed
+# on a port without a net.
 set held {}
 set detached {}
+set terms {}
 set boxes 0
+set hold [odb::dbNet_create $block trunk_hold]
+$hold setSpecial
+set swire [odb::dbSWire_create $hold ROUTED]
 foreach net $trunk_nets {
   if {[$net getWire] eq "NULL"} { error "trunks first: trunk net [$net getName] has no wire" }
   dict set held $net [wire_signature $net]
-  set swire [odb::dbSWire_create $net ROUTED]
   each_shape [$net getWire] {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
@@ -825,6 +885,8 @@ foreach net $trunk_nets {
   set wire [$net getWire]
   $wire detach
   dict set detached $net $wire
+  dict set terms $net [$net getITerms]
+  foreach iterm [$net getITerms] { $iterm disconnect }
 }
 # The double spacing around the held trunks on M6 and M7 is kept by a ring of minimum-width wires
 # around each trunk box, on a special net of its own, so that a signal wire at the minimum spacing
@@ -865,6 +927,9 @@ global_route -congestion_report_file $reports/congestion_first_signals.rpt -verb
 # ones alike. As 'signoff help closing' advises for such a stop, the nets of the named pins lose
 # their wires and the route starts again, up to five times. The pins that stopped earlier runs
 # are listed in flow/signals_no_access.txt, and their nets lose their wires before the first route.
+# The route runs nine rounds: in the sixth attempt's ring run the markers stayed at 286 from the
+# sixth round to the eleventh, and the repair step (TRUNK_STEP=repair) takes the rest with the
+# ring gone and the trunk wires free.
 proc pin_net {name} {
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "trunks first: $name is no pin name" }
   set inst [$::block findInst $inst_name]
@@ -893,7 +958,7 @@ for {set try 1} {1} {incr try} {
     detailed_route \
       -output_drc $reports/5_first_signals_drc.rpt \
       -drc_report_iter_step 5 \
-      -droute_end_iter 30 \
+      -droute_end_iter 8 \
       -verbose 1
   } message]
   set log [utl::teeStringEnd]
@@ -908,9 +973,11 @@ save_stage 5_first_signals_routed.odb
 # RESTORE
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 odb::dbNet_destroy $ring
+odb::dbNet_destroy $hold
 set changed 0
 dict for {net signature} $held {
-  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  if {[llength [$net getSWires]]} { error "trunks first: held trunk net [$net getName] has special wires" }
+  foreach iterm [dict get $terms $net] { $iterm connect $net }
   $net clearSpecial
   if {[$net getWire] ne "NULL"} { error "trunks first: held trunk net [$net getName] was given a wire" }
   [dict get $detached $net] attach $net
