@@ -126,7 +126,7 @@ trunks-first: trunk-access
 	  TRUNK_STEP=signals $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_signals.log)
 	$(call stage,$(FLOW_BUILD)/5_first_repair.stamp, \
 	  $(FLOW_BUILD)/5_first.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
-	  flow/rule_padding.tcl,, \
+	  flow/rule_padding.tcl flow/repair_no_access.txt,, \
 	  TRUNK_STEP=repair $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_repair.log)
 
 # The final views come from the hold ECO's database, or from another routed database named by

@@ -123,6 +123,45 @@ proc stray_shapes {net} {
 }
 
 
+# Runs the detailed router, and where it stops on pins without an access point (DRT-1231), takes
+# the wires of those pins' nets away and runs it again, up to six routes in all, as 'signoff help
+# closing' advises for such a stop. The nets of the pins in list_file, which stopped earlier runs,
+# lose their wires before the first route.
+proc pin_net {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "trunks first: $name is no pin name" }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { error "trunks first: no instance $inst_name" }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "trunks first: no net on $name" }
+  return [$iterm getNet]
+}
+proc route_with_retries {list_file report options} {
+  # Pin names hold backslashes, so the list is split as text, not read as a Tcl list.
+  set channel [open $list_file]
+  set no_access {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string index [string trim $line] 0] ne "#"} { lappend no_access {*}[regexp -all -inline {\S+} $line] }
+  }
+  close $channel
+  for {set try 1} {1} {incr try} {
+    foreach name $no_access {
+      set net [pin_net $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "no access point: [$net getName], the net of $name, loses its wire"
+      }
+    }
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $report {*}$options -verbose 1 } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$try >= 6 || ![llength $pins]} { error "trunks first: detailed route failed: $message" }
+    foreach {match name} $pins { lappend no_access $name }
+    puts "detailed route stopped on pins without access points ([join $no_access {, }]); route $try of 6"
+  }
+}
+
 # TRUNK NETS
 lassign [clock_tree_nets] trunk_nets leaf_nets
 set trunk_rule [$block findNonDefaultRule clock_trunk]
@@ -716,8 +755,8 @@ puts "Trunk pins given guides of their own: $covered_pins"
 # REPAIR
 # The signal session's last markers lie where a signal wire and a held trunk wire cannot both stay
 # (runs/14_same_net_cuts.rst). Here the trunk wires are ordinary wires again, which the detailed
-# router keeps unless a marker lies near them. Every net is routed globally again, since the held
-# trunk nets lost their guides, and the nets that have wires keep them.
+# router keeps unless a marker lies near them. Global routing gives guides to the nets without
+# wires; it left the nets with wires alone (13 um of global routes in the first repair).
 if {$step eq "repair"} {
   set before 0
   foreach net $trunk_nets {
@@ -730,10 +769,10 @@ if {$step eq "repair"} {
   set_global_routing_layer_adjustment M3 0.35
   global_route -congestion_report_file $reports/congestion_first_repair.rpt -verbose -allow_congestion \
     -congestion_iterations 10
-  detailed_route \
-    -output_drc $reports/5_first_repair_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1
+  # The first repair stopped in its first round on a scan enable pin without an access point
+  # (DRT-1231); flow/repair_no_access.txt lists such pins.
+  route_with_retries flow/repair_no_access.txt $reports/5_first_repair_drc.rpt \
+    {-drc_report_iter_step 1 -droute_end_iter 12}
   set after 0
   set stray_nets 0
   set unrouted 0
@@ -930,44 +969,8 @@ global_route -congestion_report_file $reports/congestion_first_signals.rpt -verb
 # The route runs nine rounds: in the sixth attempt's ring run the markers stayed at 286 from the
 # sixth round to the eleventh, and the repair step (TRUNK_STEP=repair) takes the rest with the
 # ring gone and the trunk wires free.
-proc pin_net {name} {
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "trunks first: $name is no pin name" }
-  set inst [$::block findInst $inst_name]
-  if {$inst eq "NULL"} { error "trunks first: no instance $inst_name" }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "trunks first: no net on $name" }
-  return [$iterm getNet]
-}
-# Pin names hold backslashes, so the list is split as text, not read as a Tcl list.
-set channel [open flow/signals_no_access.txt]
-set no_access {}
-foreach line [split [read $channel] "\n"] {
-  if {[string index [string trim $line] 0] ne "#"} { lappend no_access {*}[regexp -all -inline {\S+} $line] }
-}
-close $channel
-for {set try 1} {1} {incr try} {
-  foreach name $no_access {
-    set net [pin_net $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "no access point: [$net getName], the net of $name, loses its wire"
-    }
-  }
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/5_first_signals_drc.rpt \
-      -drc_report_iter_step 5 \
-      -droute_end_iter 8 \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$try >= 6 || ![llength $pins]} { error "trunks first: detailed route failed: $message" }
-  foreach {match name} $pins { lappend no_access $name }
-  puts "detailed route stopped on pins without access points ([join $no_access {, }]); route $try of 6"
-}
+route_with_retries flow/signals_no_access.txt $reports/5_first_signals_drc.rpt \
+  {-drc_report_iter_step 5 -droute_end_iter 8}
 save_stage 5_first_signals_routed.odb
 
 # RESTORE
