@@ -198,8 +198,13 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        101 shapes and 60 router markers, 57 of them against the temporary
        covers, but the signal route around the held trunks stalled at 1,388
        markers and stopped on scan inputs without an access point, and at
-       286 with a ring of wires around the trunks (``13_trunk_spread.rst``). The rule
-       stays open after six attempts.
+       286 with a ring of wires around the trunks (``13_trunk_spread.rst``);
+       cutting the holes of the same net apart too left 29 shapes, all M5 jogs
+       through other nets' windows, and holding the trunk metal on a net of its
+       own gave the first signal-routed database, with 311 router markers, 95.6
+       ps of skew at SS and hold 25.7 ps short at FF, which a repair route did
+       not clear (``14_same_net_cuts.rst``). The rule stays open after seven
+       attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
        the 750 windows, after the M7 supply strap ends were extended
        (``build/signoff/twite_ldc_r4``, and again in ``build/signoff/twite_ldc_r5``).

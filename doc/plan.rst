@@ -424,7 +424,12 @@ the temporary covers, and 101 offending shapes in the audit, but the signal rout
 around the held trunks stalled at about 1,400 markers, most against the spacing
 obstructions around the trunks, and stopped on scan inputs without an access point;
 with a ring of minimum-width wires in place of the obstructions it stalled at 286
-(run record ``13_trunk_spread.rst``). The final views therefore keep the hold ECO's database.
+(run record ``13_trunk_spread.rst``). Cutting apart the holes of pins of the same net too left 29
+offending shapes, all M5 jogs through other nets' windows, and holding the trunk metal on a special
+net of its own, with the trunk pins disconnected, let the signal route end with a database; but
+that database has 311 router markers, which a repair route with every net free did not clear,
+and its new trunks put the skew at SS at 95.6 ps and hold at FF 25.7 ps short (run record
+``14_same_net_cuts.rst``). The final views therefore keep the hold ECO's database.
 
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire

@@ -107,14 +107,17 @@ trunk: trunk-access
 	    2>&1 | tee $(LOG_DIR)/5_trunk_pass$(pass).log) \
 	  && cp $(FLOW_BUILD)/5_trunk_pass$(lastword $(TRUNK_PASSES)).odb $(FLOW_BUILD)/5_trunk.odb)
 
-# The fifth and sixth attempts route every trunk net first on the die without signal wires,
+# The fifth to seventh attempts route every trunk net first on the die without signal wires,
 # through the same pin holes with M5 open only at one cut site a pin, and then the signal nets
 # that meet the trunks again around them (flow/trunk_first.tcl, runs/12_trunks_first.rst,
 # runs/13_trunk_spread.rst). The sixth starts from the trunk spread and closes M5 by a fence of
 # wires. Its trunk session left 60 router markers and 88 shapes below M6 away from their pins, and
 # its signal session stalled at 1,388 markers and stopped on scan inputs without an access point
-# (DRT-1231), and with a ring of wires around the trunks at 286, so the final views stay on the
-# hold ECO's database; ROUTED_DB=build/flow/5_first.odb takes this stage's instead.
+# (DRT-1231), and with a ring of wires around the trunks at 286. The seventh (runs/14_same_net_cuts.rst)
+# cuts the holes of the same net apart too (29 offending shapes left), holds the trunk metal on a
+# net of its own so that the signal session ends with a database (311 markers), and repairs with
+# every net free, which did not converge and stopped twice with DRT-1231. The final views therefore
+# stay on the hold ECO's database; ROUTED_DB=build/flow/5_first_repair.odb takes this stage's instead.
 trunks-first: trunk-access
 	$(call stage,$(FLOW_BUILD)/5_first_trunks.stamp, \
 	  $(FLOW_BUILD)/5_trunk_access.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \

@@ -347,3 +347,67 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 20,258, 1,671, 1,256, 364, 295, 286, then 286 to the eleventh round
      - 
      - ``13_trunk_spread.rst``
+   * - trunk session with the pin holes of the same net cut apart too (seventh attempt, 8 threads)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 3,034, 624, 382, 132, 87, 78, 72; 5 nets with 18 shapes below M6 away from pins (audit: 29)
+     - 
+     - ``14_same_net_cuts.rst``
+   * - signal session with the ring on the sixth attempt's trunks, nine rounds (7 threads; crashed
+       in the write-back of pin access, no database)
+     - 2
+     - signal route
+     - 
+     - 
+     - 
+     - 
+     - 20,258, 1,671, 1,256, 364, 295, 286, 286, 286, 286
+     - 
+     - ``14_same_net_cuts.rst``
+   * - signal session with the trunk metal on one special net and the trunk pins disconnected, on
+       the seventh attempt's trunks (14 threads)
+     - 2
+     - signal route
+     - 
+     - 
+     - 
+     - 
+     - 21,315, 1,768, 1,229, 366, 317, 311, 311, 311, 311
+     - 
+     - ``14_same_net_cuts.rst``
+   * - repair step on the signal session's database, first run (14 threads; stopped in its first
+       round with DRT-1231 on a scan enable pin)
+     - 2
+     - repair route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_same_net_cuts.rst``
+   * - repair step again, with that pin's net routed from the start (14 threads; stopped in its
+       third round with DRT-1231 on a scan input, no database)
+     - 2
+     - repair route
+     - 
+     - 
+     - 
+     - 
+     - 421, 416
+     - 
+     - ``14_same_net_cuts.rst``
+   * - the signal session's database, with the flow's own extraction (skew and timing probes)
+     - 2
+     - signal route
+     - +18.4
+     - 
+     - -25.7 at FF
+     - 
+     - 311; audit: 29 shapes below M6, 9 trunk boxes under the double spacing; skew 95.6 ps at SS
+     - 
+     - ``14_same_net_cuts.rst``

@@ -12,7 +12,7 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 The picture is the routed and filled database of the third pass (`build/flow/6_final.odb`, drawn by
 `flow/image.tcl` at a width of 700 pixels).
 
-**Sign-off passes, and one manufacturability rule is open after six attempts.** The third pass repaired clock
+**Sign-off passes, and one manufacturability rule is open after seven attempts.** The third pass repaired clock
 slew and skew on the routed design, added a hold ECO, extended the M7 supply strap ends and removed a time-0 race
 from the testbench. The whole run `signoff run signoff/twite_ldc.toml -j 11 --record --out build/signoff/twite_ldc_r4`
 on the final database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
@@ -22,8 +22,10 @@ SIGNOFF PASS (29 checks passed, record among them). The project's own audit of t
 the trunk rule. A third attempt, which routed the trunk nets alone with the other nets held, missed it
 (`runs/10_trunk_route.rst`), and so did a fourth, which routed only the offending nets through pin holes cut
 apart (`runs/11_trunk_holes.rst`), a fifth, which routed every trunk net first with the signal wires set
-aside (`runs/12_trunks_first.rst`), and a sixth, which first spread the cells on trunk nets apart and closed M5 by
-a fence of wires (`runs/13_trunk_spread.rst`). The block therefore does not meet every requirement, and the rule stands in
+aside (`runs/12_trunks_first.rst`), a sixth, which first spread the cells on trunk nets apart and closed M5 by
+a fence of wires (`runs/13_trunk_spread.rst`), and a seventh, which cut apart the pin holes of the same net too and
+for the first time routed the signal nets around the held trunks to a database, but one with router markers, a
+skew over the limit and hold misses (`runs/14_same_net_cuts.rst`). The block therefore does not meet every requirement, and the rule stands in
 `signoff/pending` with the figure of the final database.
 
 ## Targets
@@ -35,7 +37,7 @@ and the hold ECO) and `dd72190` (M7 strap ends), built by `make finish` in `buil
 the same figures; they are in `runs/signoff.csv` (written by the first, with `--record`, and compared by the second). The own checks ran on the same database
 with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass, and
 `10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`, `11_trunk_holes.rst`,
-`12_trunks_first.rst` and `13_trunk_spread.rst` for the fourth to sixth attempts, whose databases were not taken into
+`12_trunks_first.rst`, `13_trunk_spread.rst` and `14_same_net_cuts.rst` for the fourth to seventh attempts, whose databases were not taken into
 the final views). The audit's trunk
 spacing rule (1b) was added at commit `57c0484` and ran on the same database.
 
@@ -78,7 +80,7 @@ Open, in `signoff/pending` and `runs/`:
 - The trunk rule: 2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
   25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. The audit also lists 8 former
   leaf drivers whose registers the ECO moved to other leaves, so that they drive nothing and have no wires.
-  Six attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
+  Seven attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
   nets among the others; routing the trunk nets alone with every other net held and M2 to M5 closed away from
   trunk pins, which reached 0 router markers but 5,896 failing shapes, because a hole around one net's pin was
   open to every trunk net; `make trunk` as it stands, which routes only the offending nets, with the holes of
@@ -103,14 +105,24 @@ Open, in `signoff/pending` and `runs/`:
   (DRT-1231) on nets whose wires it had kept, one new pin a route, so it gave no database. With a ring of
   minimum-width wires around the held trunks in place of those obstructions, it came down to 286 markers and
   stalled there, half of them M6 spacing to the ring, and it was stopped without a database at the end of the
-  session. What limits the rule is that OpenROAD's detailed
+  session. The seventh cut apart the pin holes of pins of the same net too, which took the trunk session to 29
+  offending shapes on 5 nets (the audit), every one an M5 jog through another net's M5 window, and held the trunk
+  metal on a special net of its own with the trunk pins disconnected, so that the signal session's write-back no
+  longer crashed: its database (`build/flow_s7b/5_first.odb`) is the first routed database of the trunks-first
+  route. It has 311 router markers, 9 trunk boxes under the double spacing, a skew of 95.6 ps at SS against the
+  80 ps limit and hold 25.7 ps short at FF (the flow's own extraction). A repair step that routes the whole die
+  again with every net free did not converge (421, then 416 markers) and stopped twice on pins without an access
+  point, so it gave no database. What limits the rule is that OpenROAD's detailed
   router has no layer range per net, and reads the global router's clock layer range only through guides, which
   it may leave; the flow closes the lower layers by obstructions, which apply to every net and which the router
   counts as wide metal. Where a hole is open, the router jogs on M5, since trunks on M7 may use only one track in
-  four; where the holes are closed down to one M5 window a pin, the trunk session now converges, but the signal
-  route around the held trunks does not. Not tried: routing every signal net again around the held trunks; keeping the cells on trunk nets apart at
-  the clock stage's own legalization; and routing the trunks first within the main flow, ahead of the signal
-  route and the ECOs. The double spacing,
+  four; where the holes are closed down to one M5 window a pin, the trunk session converges, and the signal
+  route around the held trunks ends with a database, but neither it nor the repair after it clears its markers,
+  and the new trunks move the clock arrivals. Not tried: M5 windows that hold a V5 on one M6 track only; keeping
+  signal wires from the held trunk metal below M6 by the end-of-line keep-out too; a repair that routes only the
+  nets that its markers name; a clock balance and hold ECO after the trunks-first route; routing every signal net
+  again around the held trunks; keeping the cells on trunk nets apart at the clock stage's own legalization; and
+  routing the trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
   spacing rule passes.
 - Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
@@ -141,8 +153,9 @@ extraction of the routed database, then the hold ECO on the extraction of the EC
 views from the hold ECO's database. `make trunk` routes again, in passes, the trunk nets that break the trunk
 rule on the hold ECO's database with `TRUNK_SOURCE=5_hold.odb` (`runs/11_trunk_holes.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb`
 takes its database instead. `make trunks-first` spreads the cells on trunk nets (`make trunk-spread`), routes every
-trunk net first with the signal wires set aside, then the signal nets that meet the new trunks
-(`runs/12_trunks_first.rst`, `runs/13_trunk_spread.rst`); `ROUTED_DB=build/flow/5_first.odb` takes its database. A stage runs again when the content of its inputs
+trunk net first with the signal wires set aside, then the signal nets that meet the new trunks, then a repair of
+the last markers with every net free (`runs/12_trunks_first.rst` to `runs/14_same_net_cuts.rst`);
+`ROUTED_DB=build/flow/5_first_repair.odb` takes its database. A stage runs again when the content of its inputs
 changes.
 
 | Folder | Contents |
