@@ -180,10 +180,19 @@ point, each stop costing a route of about 50 minutes. On that database the skew 
 balance and hold repair too. The final views therefore keep the hold ECO's database, and the rule
 stays open after seven attempts.
 
+Shorter M5 windows. To keep a V5 on a second M6 track out of a window, one trunk session ran with
+windows 240 nm tall instead of 320 (half-height 0.120 um in place of 0.160 in a copy of the script,
+``build/flow_s7d``, 12 threads beside the CI rehearsal). A V5 64 nm from the site needs M5 up to
+91 nm from it, which the end-to-end spacing of 40 nm to the fence then forbids, while a V4 on the
+nearest M4 track still fits. Its markers after the first two rounds were 7,528 and 3,003, against
+3,034 and 624 with the taller windows, and 2,710 of the 3,003 were M5 against the fence (1,692
+end-of-line keep-out, 1,018 shorts): the router's M5 pieces in the windows need more room than that.
+It was stopped in its third round, so it has no database, and the script keeps 320 nm windows.
+
 What the runs point to, not tried:
 
-* M5 windows that hold a V5 on one M6 track only, so that no net can change M6 track through
-  another net's window; that would remove the 29 jogs;
+* windows that keep a second V5 out by some other means than their height, so that no net can
+  change M6 track through another net's window; that would remove the 29 jogs;
 * in the signal session, keeping signal wires away from the held trunk metal below M6 by the
   end-of-line keep-out as well as the spacing, since 156 of its 311 markers are end-of-line and cut
   spacing against that metal, and the repair leaves them;

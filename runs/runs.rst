@@ -411,3 +411,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 311; audit: 29 shapes below M6, 9 trunk boxes under the double spacing; skew 95.6 ps at SS
      - 
      - ``14_same_net_cuts.rst``
+   * - trunk session as the seventh attempt's, with M5 windows 240 nm tall instead of 320 (12
+       threads; stopped in its third round, no database)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 7,528, 3,003 (2,710 of them M5 against the fence)
+     - 
+     - ``14_same_net_cuts.rst``

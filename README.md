@@ -118,7 +118,9 @@ Open, in `signoff/pending` and `runs/`:
   counts as wide metal. Where a hole is open, the router jogs on M5, since trunks on M7 may use only one track in
   four; where the holes are closed down to one M5 window a pin, the trunk session converges, and the signal
   route around the held trunks ends with a database, but neither it nor the repair after it clears its markers,
-  and the new trunks move the clock arrivals. Not tried: M5 windows that hold a V5 on one M6 track only; keeping
+  and the new trunks move the clock arrivals. M5 windows 240 nm tall instead of 320, to keep a second V5 out,
+  left 3,003 markers after two rounds against 624, most M5 against the fence, and that run was stopped. Not
+  tried: other ways to keep a second V5 out of a window; keeping
   signal wires from the held trunk metal below M6 by the end-of-line keep-out too; a repair that routes only the
   nets that its markers name; a clock balance and hold ECO after the trunks-first route; routing every signal net
   again around the held trunks; keeping the cells on trunk nets apart at the clock stage's own legalization; and
