@@ -9,7 +9,8 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first eco extract-eco eco-hold finish \
+.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first trunk-local eco extract-eco \
+  eco-hold finish \
   audit audit-defects
 
 # The tree, its leaf slew repair and the balance each read the database afresh, since the timer
@@ -132,9 +133,26 @@ trunks-first: trunk-access
 	  flow/rule_padding.tcl flow/repair_no_access.txt,, \
 	  TRUNK_STEP=repair $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_first_repair.log)
 
+# The eighth attempt (runs/15_local_trunks.rst) takes the trunks-first sessions to the hold ECO's
+# database itself: only the trunk nets that break the rule are routed again, the other trunks are
+# held, and only the signal nets that meet the new trunks are routed again around them. The two
+# sessions run on 8 and 12 threads, as in the recorded run.
+OPENROAD_LOCAL_SIGNALS := $(subst -threads $(NUM_CORES),-threads 12,$(OPENROAD))
+trunk-local: eco-hold
+	$(call stage,$(FLOW_BUILD)/5_local_trunks.stamp, \
+	  $(FLOW_BUILD)/5_hold.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl,, \
+	  TRUNK_STEP=local TRUNK_STAGE=5_local $(subst -threads $(NUM_CORES),-threads 8,$(OPENROAD)) \
+	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local_trunks.log)
+	$(call stage,$(FLOW_BUILD)/5_local.stamp, \
+	  $(FLOW_BUILD)/5_local_trunks.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl flow/signals_no_access.txt,, \
+	  TRUNK_STEP=signals TRUNK_STAGE=5_local $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local_signals.log)
+
 # The final views come from the hold ECO's database, or from another routed database named by
 # ROUTED_DB, such as build/flow/5_trunk.odb.
-ROUTED_STAGE = $(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))))
+ROUTED_STAGE = $(if $(filter %5_local.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \

@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 #                      window around one cut site a pin.
 #                      Afterwards the signal wires come back as they were, and the trunk wires
 #                      overlap some of them.
+#   TRUNK_STEP=local   as trunks, but on the hold ECO's routed database (runs/15_local_trunks.rst):
+#                      only the trunk nets that break the rule are routed again, the others are
+#                      held as fixed metal, and the signal nets are set aside as above.
+#                      TRUNK_STAGE=5_local names the databases of this and the later steps.
 #   TRUNK_STEP=signals the trunk nets are held as fixed metal, with a ring of minimum-width wires
 #                      one minimum spacing wide around their metal on M6 and M7, which keeps the
 #                      trunk rule's double spacing; the signal nets whose wires meet a trunk shape
@@ -25,8 +29,12 @@ set ::clock_tree_built 1
 # stopped in its third round on a scan input without an access point (DRT-1231). The sixth
 # (runs/13_trunk_spread.rst) spreads the cells first and closes M5 by the fence.
 set step $::env(TRUNK_STEP)
-if {$step ni {trunks signals repair}} { error "trunks first: TRUNK_STEP is $step, not trunks, signals or repair" }
-open_stage [dict get {trunks 5_trunk_access.odb signals 5_first_trunks.odb repair 5_first.odb} $step]
+if {$step ni {trunks local signals repair}} {
+  error "trunks first: TRUNK_STEP is $step, not trunks, local, signals or repair"
+}
+set stage [expr {[info exists ::env(TRUNK_STAGE)] ? $::env(TRUNK_STAGE) : "5_first"}]
+open_stage [dict get [list trunks 5_trunk_access.odb local 5_hold.odb signals ${stage}_trunks.odb \
+  repair $stage.odb] $step]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set reports $build_dir/reports
@@ -172,7 +180,7 @@ foreach net $trunk_nets {
 set trunk_set {}
 foreach net $trunk_nets { dict set trunk_set $net 1 }
 
-if {$step eq "trunks"} {
+if {$step in {trunks local}} {
   # The access session disconnected the buffers whose nets drove nothing; they go once the route
   # is written back, since the router's write-back of pin access crashed on destroyed instances.
   set unconnected {}
@@ -185,6 +193,54 @@ if {$step eq "trunks"} {
     if {!$connected} { lappend unconnected $inst }
   }
   set route_nets $trunk_nets
+  if {$step eq "local"} {
+    # LOCAL REPAIR
+    # Only the trunk nets that break the rule on the hold ECO's database are routed again, and
+    # every other wire is held as it is. Buffers whose outputs drive nothing are disconnected
+    # here and removed after the route, and the nets that fed them are routed again.
+    set unconnected {}
+    set dropped {}
+    set fed {}
+    # A buffer that loses its only load drives nothing in turn, so the search repeats.
+    set found 1
+    while {$found} {
+      set found 0
+      foreach net $trunk_nets {
+        if {[dict exists $dropped $net] || [llength [$net getBTerms]]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads || $driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![dict exists $::buffer_masters [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { dict set fed [$iterm getNet] 1 }
+          if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { $iterm disconnect }
+        }
+        lappend unconnected $inst
+        dict set dropped $net 1
+        set found 1
+      }
+    }
+    set route_nets {}
+    set kept {}
+    foreach net $trunk_nets {
+      if {[dict exists $dropped $net]} continue
+      lappend kept $net
+      if {[dict exists $fed $net] || [stray_shapes $net] != 0} { lappend route_nets $net }
+    }
+    dict for {net unused} $dropped {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      odb::dbNet_destroy $net
+    }
+    set trunk_nets $kept
+    set trunk_set {}
+    foreach net $trunk_nets { dict set trunk_set $net 1 }
+    puts "Local repair: [llength $route_nets] of [llength $trunk_nets] trunk nets to route again,\
+ [llength $unconnected] buffers without loads disconnected"
+  }
   set before 0
   foreach net $trunk_nets {
     set strays [stray_shapes $net]
@@ -641,6 +697,43 @@ proc cover {holes die} {
   # it and the detailed router's write-back, which drops the wire of every special net, leaves it.
   set aside {}
   set bare {}
+  set route_set {}
+  foreach net $route_nets { dict set route_set $net 1 }
+  # In the local repair, the trunk nets that keep their wires are held as fixed metal, on one
+  # special net with their pins disconnected, as in the signal session below. Holding the signal
+  # wires as well, each on its own net or all on one, took the router 43 GB and 4 to 11 minutes
+  # for a tenth of its first round and stopped it with DRT-0053, against 6 GB and 2 minutes in the
+  # trunk session, so the signal nets are set aside as there and routed afterwards.
+  set held_terms {}
+  set held_wires {}
+  if {$step eq "local"} {
+    set held_metal [odb::dbNet_create $block trunk_hold]
+    $held_metal setSpecial
+    set held_wire [odb::dbSWire_create $held_metal ROUTED]
+    set held_boxes 0
+    foreach net $trunk_nets {
+      if {[dict exists $route_set $net]} continue
+      each_shape [$net getWire] {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          odb::dbSBox_create $held_wire $via {*}[$shape getViaXY] NONE
+        } else {
+          odb::dbSBox_create $held_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] NONE
+        }
+        incr held_boxes
+      }
+      $net setSpecial
+      foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+      set wire [$net getWire]
+      $wire detach
+      dict set held_wires $net $wire
+      dict set held_terms $net [$net getITerms]
+      foreach iterm [$net getITerms] { $iterm disconnect }
+    }
+    puts "Held trunk nets: [dict size $held_wires], $held_boxes special boxes"
+  }
   foreach net [$block getNets] {
     if {[dict exists $trunk_set $net] || [$net isSpecial]} continue
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -654,9 +747,10 @@ proc cover {holes die} {
     $wire detach
     dict set aside $net $wire
   }
-  puts "Signal nets set aside: [dict size $aside] with wires, [llength $bare] without"
-  foreach net $trunk_nets {
+  puts "Nets set aside: [dict size $aside] with wires, [llength $bare] without"
+  foreach net $route_nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
   }
 
   # ROUTE
@@ -712,14 +806,23 @@ puts "Trunk pins given guides of their own: $covered_pins"
   detailed_route \
     -no_pin_access \
     -drc_report_iter_step 1 \
-    -output_drc $reports/5_first_trunks_drc.rpt \
+    -output_drc $reports/${stage}_trunks_drc.rpt \
     -droute_end_iter 6 \
     -verbose 1
-  save_stage 5_first_trunks_routed.odb
+  save_stage ${stage}_trunks_routed.odb
 
   # RESTORE
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
   odb::dbNet_destroy $fence
+  if {$step eq "local"} {
+    odb::dbNet_destroy $held_metal
+    dict for {net wire} $held_wires {
+      foreach iterm [dict get $held_terms $net] { $iterm connect $net }
+      $net clearSpecial
+      if {[$net getWire] ne "NULL"} { error "trunks first: held trunk net [$net getName] was given a wire" }
+      $wire attach $net
+    }
+  }
   dict for {net wire} $aside {
     $net clearSpecial
     if {[$net getWire] ne "NULL"} { error "trunks first: set-aside net [$net getName] was given a wire" }
@@ -743,12 +846,12 @@ puts "Trunk pins given guides of their own: $covered_pins"
       if {$stray_nets <= 30} { puts "strays: [$net getName] $strays" }
     }
   }
-  set channel [open $reports/5_first_trunks_drc.rpt]
+  set channel [open $reports/${stage}_trunks_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
   puts "Trunks first: $unrouted trunk nets unrouted, $stray_nets with $stray_total shapes below M6 away from\
  their pins, $markers DRC markers"
-  save_stage 5_first_trunks.odb
+  save_stage ${stage}_trunks.odb
   exit 0
 }
 
@@ -771,7 +874,7 @@ if {$step eq "repair"} {
     -congestion_iterations 10
   # The first repair stopped in its first round on a scan enable pin without an access point
   # (DRT-1231); flow/repair_no_access.txt lists such pins.
-  route_with_retries flow/repair_no_access.txt $reports/5_first_repair_drc.rpt \
+  route_with_retries flow/repair_no_access.txt $reports/${stage}_repair_drc.rpt \
     {-drc_report_iter_step 1 -droute_end_iter 12}
   set after 0
   set stray_nets 0
@@ -787,12 +890,12 @@ if {$step eq "repair"} {
     }
   }
   check_antennas -report_file $reports/first_repair_antennas.log
-  set channel [open $reports/5_first_repair_drc.rpt]
+  set channel [open $reports/${stage}_repair_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
   puts "Trunks first, repair: $markers DRC markers; trunk shapes below M6 away from their pins $before before,\
  $after after on $stray_nets nets; $unrouted trunk nets without wire"
-  save_stage 5_first_repair.odb
+  save_stage ${stage}_repair.odb
   exit 0
 }
 
@@ -969,9 +1072,9 @@ global_route -congestion_report_file $reports/congestion_first_signals.rpt -verb
 # The route runs nine rounds: in the sixth attempt's ring run the markers stayed at 286 from the
 # sixth round to the eleventh, and the repair step (TRUNK_STEP=repair) takes the rest with the
 # ring gone and the trunk wires free.
-route_with_retries flow/signals_no_access.txt $reports/5_first_signals_drc.rpt \
+route_with_retries flow/signals_no_access.txt $reports/${stage}_signals_drc.rpt \
   {-drc_report_iter_step 5 -droute_end_iter 8}
-save_stage 5_first_signals_routed.odb
+save_stage ${stage}_signals_routed.odb
 
 # RESTORE
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
@@ -996,8 +1099,8 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
 check_antennas -report_file $reports/first_antennas.log
-set channel [open $reports/5_first_signals_drc.rpt]
+set channel [open $reports/${stage}_signals_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts "Trunks first, signals: $markers DRC markers, $unrouted signal nets with pins but no wire"
-save_stage 5_first.odb
+save_stage $stage.odb
