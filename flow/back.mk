@@ -135,8 +135,11 @@ trunks-first: trunk-access
 
 # The eighth attempt (runs/15_local_trunks.rst) takes the trunks-first sessions to the hold ECO's
 # database itself: only the trunk nets that break the rule are routed again, the other trunks are
-# held, and only the signal nets that meet the new trunks are routed again around them. The two
-# sessions run on 8 and 12 threads, as in the recorded run.
+# held, and only the signal nets that meet the new trunks are routed again around them, before the
+# repair step routes the whole die with every net free. The trunk and signal sessions run on 8 and
+# 12 threads, as in the recorded runs. The trunk session left 11 offending shapes, the signal
+# session 1,055 router markers and the repair 85 when it was stopped, so the final views stay on
+# the hold ECO's database.
 OPENROAD_LOCAL_SIGNALS := $(subst -threads $(NUM_CORES),-threads 12,$(OPENROAD))
 trunk-local: eco-hold
 	$(call stage,$(FLOW_BUILD)/5_local_trunks.stamp, \
@@ -149,10 +152,15 @@ trunk-local: eco-hold
 	  flow/rule_padding.tcl flow/signals_no_access.txt,, \
 	  TRUNK_STEP=signals TRUNK_STAGE=5_local $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
 	    | tee $(LOG_DIR)/5_local_signals.log)
+	$(call stage,$(FLOW_BUILD)/5_local_repair.stamp, \
+	  $(FLOW_BUILD)/5_local.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
+	  flow/rule_padding.tcl flow/repair_no_access.txt,, \
+	  TRUNK_STEP=repair TRUNK_STAGE=5_local $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local_repair.log)
 
 # The final views come from the hold ECO's database, or from another routed database named by
 # ROUTED_DB, such as build/flow/5_trunk.odb.
-ROUTED_STAGE = $(if $(filter %5_local.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))))
+ROUTED_STAGE = $(if $(filter %5_local.odb %5_local_repair.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \

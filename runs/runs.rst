@@ -422,3 +422,49 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 7,528, 3,003 (2,710 of them M5 against the fence)
      - 
      - ``14_same_net_cuts.rst``
+   * - local trunk session on the hold ECO's database with the signal wires held as fixed metal,
+       on one special net and then on their own nets (8 threads; stopped, DRT-0053, no database)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - first tenth of the first round in 4 to 11 minutes at 43 GB
+     - 
+     - ``15_local_trunks.rst``
+   * - local trunk session: the 287 offending trunk nets routed again, 802 held, signal wires set
+       aside (eighth attempt, 8 threads)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 1,970, 456, 299, 157, 121, 106, 100 (91 against covers and fence); 3 nets with 7 shapes
+       below M6 away from pins (audit: 11)
+     - 
+     - ``15_local_trunks.rst``
+   * - signal session on the local trunks, 1,004 signal nets routed again (12 threads; one
+       DRT-1231 stop and retry)
+     - 2
+     - signal route
+     - +11.4
+     - 
+     - -15.9 at FF
+     - 
+     - 8,934, 1,524, 1,377, 1,063, 1,056, 1,055 (728 against the ring); audit: 11 shapes below
+       M6, 19 trunk boxes under the double spacing; skew 83.9 ps at SS
+     - 
+     - ``15_local_trunks.rst``
+   * - repair step on the local signal session's database (14 threads; stopped in its sixth
+       round, no database)
+     - 2
+     - repair route
+     - 
+     - 
+     - 
+     - 
+     - 170, 149, 138, 85, 85
+     - 
+     - ``15_local_trunks.rst``

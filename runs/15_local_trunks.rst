@@ -1,0 +1,158 @@
+Local trunk route on the hold ECO's database
+============================================
+
+This is the eighth attempt at the trunk rule. The fifth to seventh attempts routed every trunk
+net first and then every signal net again around them, on a spread placement, so that the whole
+die had to be routed again and its clock arrivals moved (``14_same_net_cuts.rst``). This attempt
+keeps the hold ECO's routed database, which signs off but for the trunk rule, and routes again only
+what breaks the rule. ``flow/trunk_first.tcl`` gains a step for it (``TRUNK_STEP=local``,
+``TRUNK_STAGE=5_local``, ``make trunk-local``):
+
+* the trunk nets with a shape below M6 away from their pins, or without a wire, are routed again
+  (287 of 1,089), with the trunk session's pin holes, M5 windows, covers and fence built for their
+  pins only;
+* the other 802 trunk nets are held as fixed metal on one special net with their pins
+  disconnected, as the signal session holds trunks;
+* the signal nets are set aside without wires, as in the trunk session;
+* buffers whose outputs drive nothing are disconnected, and removed after the route. The search
+  repeats, since a buffer that loses its only load drives nothing in turn; it found 13, the 8 that
+  the audit lists as trunk nets without wires and 5 buffers that fed only them.
+
+The signal session (``TRUNK_STEP=signals``) and the repair step (``TRUNK_STEP=repair``) then run
+as in the seventh attempt, on ``5_local_trunks.odb`` and ``5_local.odb``. The runs were made by
+hand in ``build/flow_s8`` from ``build/flow/5_hold.odb``, with the script of commit a35babd.
+
+Holding the signal wires
+------------------------
+
+The first runs held every signal wire as fixed metal too, so that only the trunk nets would be
+routed. With all of it on one special net, the router's first round needed 11 minutes and 43 GB
+for its first tenth; with each net's wire as special wires of that net, 4 minutes and 43 GB, and
+it then stopped with::
+
+  [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+
+against 2 minutes and 6 GB for the whole trunk session of the seventh attempt. The signal nets are
+therefore set aside without wires, as there, and routed again afterwards where they meet the new
+trunks.
+
+Trunk session
+-------------
+
+On 8 threads (``build/flow_s8/logs/local.log``)::
+
+  Local repair: 287 of 1089 trunk nets to route again, 13 buffers without loads disconnected
+  Trunk nets: 1089 above 1685 leaf nets, 1348 shapes below M6 away from their pins before; 13 disconnected buffers to remove
+  Holes: 1502 pins of 287 nets, 3769 cuts between holes
+  V5 windows: 611 cut sites chosen at track crossings, 53 pins with the whole hole open
+  Held trunk nets: 802, 18706 special boxes
+  Nets set aside: 62815 with wires, 10 without
+  ...
+  Trunks first: 0 trunk nets unrouted, 3 with 7 shapes below M6 away from their pins, 100 DRC markers
+
+The markers after each round were 1,970, 456, 299, 157, 121, 106 and 100, in 55 minutes. Of the
+100, 91 lie against the M2 to M4 covers or the M5 fence, which go after the route (53 of them are
+M5 shorts with the fence, where trunk metal runs on a fenced track near its own pin). The other 9
+are 5 M6 spacing between two trunk nets, 3 M5 spacing or shorts with VSS and 1 M6 short with the
+held trunk metal (counted from ``5_local_trunks_drc.rpt`` by a probe outside the repository).
+
+The routed audit of its database (``build/flow_s8/5_local_trunks.odb``, signal wires back as they
+were)::
+
+  1089 nets above the leaves, 1685 leaf nets
+  M7 trunk segments by track index mod 4: 0 on 0, 0 on 1, 7637 on 2, 0 on 3, 0 off the grid
+  11 shapes break the rule
+
+So 11 shapes on 3 nets break the trunk rule, against 2,151 on 281 nets on the final database and
+29 after the seventh attempt's trunk session. Rule 1b fails here, as it must, because the signal
+wires still overlap the new trunks.
+
+Signal session
+--------------
+
+On 12 threads (``build/flow_s8/logs/signals.log``)::
+
+  Trunk nets: 1089, 0 without wire, 7 shapes below M6 away from their pins
+  Signal nets whose wires meet trunk metal or its spacing: 1004
+  Held trunk nets: 1089, 39582 special boxes, 78068 ring wires around them on M6 and M7
+  ...
+  Trunks first, signals: 1055 DRC markers, 6 signal nets with pins but no wire
+
+The first route stopped in its third round (8,208 and 789 markers before) with::
+
+  [ERROR DRT-1231] Pin u_input_decoder.g_coef_beat\[5\].coefs\[73\]$_DFF_P_/SE does not have access point
+
+and the retry, with that pin's net routed from the start, ran its nine rounds: 8,934, 1,524,
+1,377, 1,063, 1,056 and four times 1,055, 55 minutes in all. 1,004 signal nets met the new
+trunks, against 2,517 in the seventh attempt.
+
+Of the 1,055 markers, 728 are M6 spacing between a signal wire and the ring. The ring stands
+around every trunk on M6 and M7, the 802 held ones included, whose neighbours the original route
+had placed at the double spacing. 648 of those 728 markers are 39 to 48 nm wide, so the signal
+wire stands 71 to 80 nm from the trunk metal, more than the rule's 64 nm, and 80 are narrower. The
+rest are 89 V5 cut spacing between signal nets, 66 end-of-line keep-out and 26 cut spacing between
+signal wires and held trunk metal below M6, 24 M2 shorts and smaller groups.
+
+Repair
+------
+
+The repair step on 14 threads (``build/flow_s8/logs/repair.log``), with the two pins that had
+stopped routes added to ``flow/repair_no_access.txt``, made every net ordinary again and routed the
+whole die. Its markers after each round were 170 (24 minutes), 149 (19 minutes), 138, 85 and 85,
+and its sixth round, the first on stubborn tiles, was 70% through after 19 minutes with 85 markers
+still, while the router's memory rose from 14 to 29 GB. It was stopped there, so it has no
+database.
+
+Of the 85 markers after the fifth round (``5_local_repair_drc.rpt-4.rpt``), 51 are end-of-line
+keep-out or end-of-line spacing on M2 to M5, 13 cut spacing on V3 and V4, 9 spacing or shorts on M6
+and M7, 3 against VSS on M5, and the rest single spacing and shorts on M4 and M5. 81 of the 85
+involve a net whose name marks a clock net (25 of them between two such nets), and 33 lie in the
+south rows below y = 15 um, where the FIFO entries' clock buffers stand under the M6 straps. The
+seventh attempt's repair had 421 and 416 markers after its first two rounds.
+
+Timing
+------
+
+The signal session's database was extracted by the flow's own extraction
+(``EXTRACT_STAGE=5_local flow/extract.tcl``). ``tests/check_targets.tcl`` on it read::
+
+  FAIL  skew_slow        83.9 ps over 11396 clk flops (SPEF), limit 80 ps, arrival 373.9 ps at u_input_decoder.g_entry[1].low[69]$_DFF_P_ to 457.8 ps at u_line_window.g_bank[7].s1_ce$_SDFF_PN0_
+  PASS  skew_fast        64.2 ps over 11396 clk flops (SPEF), limit 80 ps, arrival 220.8 ps at u_input_decoder.g_entry[1].low[69]$_DFF_P_ to 285.0 ps at u_line_window.g_bank[7].s1_ce$_SDFF_PN0_
+
+and the timing probe outside the repository that the seventh attempt used read setup WNS +11.4 ps
+at SS and hold WNS -15.9 ps at FF, on two scan inputs of bank 6's slice, a write data pin of bank
+6's macro and two more endpoints. The routed audit of that database::
+
+  11 shapes break the rule
+  19517 trunk boxes on M6 and M7 against 27078 boxes of other nets
+  19 trunk boxes on 11 nets break the rule
+
+So the local route moves the arrivals far less than the seventh attempt's whole route (95.6 ps of
+skew at SS, hold -25.7 ps at FF), but the skew is still 3.9 ps over the limit. The latest register
+is ``u_line_window.g_bank[7].s1_ce``, as in the seventh attempt, which sits alone behind a balance
+buffer of its own.
+
+Diagnosis
+---------
+
+Routing again only the offending trunk nets, with the compliant ones held, takes the trunk rule
+from 2,151 offending shapes on 281 nets to 11 on 3, and removes the 13 buffers that drive nothing,
+which the ECO had left. It also leaves far less for the signal route: 1,004 signal nets met the
+new trunks, and the repair after the signal session came down to 85 markers, against 416 in the
+seventh attempt. It does not give a clean route: the markers left lie between clock nets and their
+neighbours below M6, mostly end-of-line keep-out and cut spacing around the trunks' pin access in
+the south rows, and the repair stopped improving at 85 while its memory grew. On the signal-routed
+database the skew at SS is 83.9 ps and hold misses by 15.9 ps at FF, so even a clean route would
+need a clock balance and hold repair, whose own detailed route may move trunk wires again. The
+final views therefore keep the hold ECO's database, and the rule stays open after eight attempts.
+
+What the runs point to, not tried:
+
+* a repair that routes only the nets that its markers name, with the trunk metal held, rather
+  than the whole die, whose first round alone takes over 20 minutes on 14 threads;
+* keeping the signal wires from the held trunk metal below M6 by the end-of-line keep-out as well
+  as the spacing in the signal session;
+* for the 11 remaining shapes, the same local route again on the nets that still break the rule,
+  with only their pins' holes open;
+* a faster clock buffer for ``u_line_window.g_bank[7].s1_ce`` (a swap of threshold voltage, which
+  needs no new routing) and a hold repair after the route, judged with the audit afterwards.

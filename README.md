@@ -12,7 +12,7 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 The picture is the routed and filled database of the third pass (`build/flow/6_final.odb`, drawn by
 `flow/image.tcl` at a width of 700 pixels).
 
-**Sign-off passes, and one manufacturability rule is open after seven attempts.** The third pass repaired clock
+**Sign-off passes, and one manufacturability rule is open after eight attempts.** The third pass repaired clock
 slew and skew on the routed design, added a hold ECO, extended the M7 supply strap ends and removed a time-0 race
 from the testbench. The whole run `signoff run signoff/twite_ldc.toml -j 11 --record --out build/signoff/twite_ldc_r4`
 on the final database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
@@ -25,7 +25,10 @@ apart (`runs/11_trunk_holes.rst`), a fifth, which routed every trunk net first w
 aside (`runs/12_trunks_first.rst`), a sixth, which first spread the cells on trunk nets apart and closed M5 by
 a fence of wires (`runs/13_trunk_spread.rst`), and a seventh, which cut apart the pin holes of the same net too and
 for the first time routed the signal nets around the held trunks to a database, but one with router markers, a
-skew over the limit and hold misses (`runs/14_same_net_cuts.rst`). The block therefore does not meet every requirement, and the rule stands in
+skew over the limit and hold misses (`runs/14_same_net_cuts.rst`). An eighth routed again, on the hold ECO's
+database itself, only the 287 trunk nets that break the rule, which left 11 offending shapes on 3 nets, but the
+signal nets routed again around them did not reach a clean route (`runs/15_local_trunks.rst`). The block
+therefore does not meet every requirement, and the rule stands in
 `signoff/pending` with the figure of the final database.
 
 ## Targets
@@ -37,7 +40,7 @@ and the hold ECO) and `dd72190` (M7 strap ends), built by `make finish` in `buil
 the same figures; they are in `runs/signoff.csv` (written by the first, with `--record`, and compared by the second). The own checks ran on the same database
 with that run's parasitics. The run records are in `runs/` (`09_routed_clock_repair.rst` for this pass, and
 `10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`, `11_trunk_holes.rst`,
-`12_trunks_first.rst`, `13_trunk_spread.rst` and `14_same_net_cuts.rst` for the fourth to seventh attempts, whose databases were not taken into
+`12_trunks_first.rst`, `13_trunk_spread.rst`, `14_same_net_cuts.rst` and `15_local_trunks.rst` for the fourth to eighth attempts, whose databases were not taken into
 the final views). The audit's trunk
 spacing rule (1b) was added at commit `57c0484` and ran on the same database.
 
@@ -80,7 +83,7 @@ Open, in `signoff/pending` and `runs/`:
 - The trunk rule: 2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
   25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. The audit also lists 8 former
   leaf drivers whose registers the ECO moved to other leaves, so that they drive nothing and have no wires.
-  Seven attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
+  Eight attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
   nets among the others; routing the trunk nets alone with every other net held and M2 to M5 closed away from
   trunk pins, which reached 0 router markers but 5,896 failing shapes, because a hole around one net's pin was
   open to every trunk net; `make trunk` as it stands, which routes only the offending nets, with the holes of
@@ -119,14 +122,32 @@ Open, in `signoff/pending` and `runs/`:
   four; where the holes are closed down to one M5 window a pin, the trunk session converges, and the signal
   route around the held trunks ends with a database, but neither it nor the repair after it clears its markers,
   and the new trunks move the clock arrivals. M5 windows 240 nm tall instead of 320, to keep a second V5 out,
-  left 3,003 markers after two rounds against 624, most M5 against the fence, and that run was stopped. Not
-  tried: other ways to keep a second V5 out of a window; keeping
-  signal wires from the held trunk metal below M6 by the end-of-line keep-out too; a repair that routes only the
-  nets that its markers name; a clock balance and hold ECO after the trunks-first route; routing every signal net
-  again around the held trunks; keeping the cells on trunk nets apart at the clock stage's own legalization; and
+  left 3,003 markers after two rounds against 624, most M5 against the fence, and that run was stopped. The
+  eighth (`make trunk-local`) kept the hold ECO's database and routed again only the 287 trunk nets that break
+  the rule, with the 802 others held and the signal wires set aside, and removed the 13 buffers that drive
+  nothing. Its trunk session left 11 offending shapes on 3 nets (the audit) and 100 router markers, 91 of them
+  against the temporary covers and fence. The signal session routed again the 1,004 signal nets that met the new
+  trunks and ended at 1,055 markers, 728 of them against the ring, and its database reads a skew of 83.9 ps at SS
+  and hold 15.9 ps short at FF. The repair after it came down to 85 markers, mostly end-of-line keep-out and cut
+  spacing between clock nets and their neighbours below M6, stalled there while its memory grew, and was stopped
+  without a database. Holding the signal wires as fixed metal during the trunk session took the router 43 GB and
+  stopped it (DRT-0053). Not tried: a repair that routes only the nets that its markers name, with the trunk metal
+  held; keeping signal wires from the held trunk metal below M6 by the end-of-line keep-out too; the local route
+  again on the 3 nets that still break the rule; a faster clock buffer for the latest register
+  (`u_line_window.g_bank[7].s1_ce`) and a hold repair after the route; other ways to keep a second V5 out of a
+  window; keeping the cells on trunk nets apart at the clock stage's own legalization; and
   routing the trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
   spacing rule passes.
+- Two mutants of sign-off's `mutants` check survive, both in `rtl/ldc_issue_tag.v`, within its bars (29 of 30 and
+  19 of 20 caught). Mutant 26 forces `act & row_match` to 1 in the term of `fill_low`, which a k-induction proof of
+  the tag module against its mutant (SymbiYosys, outside the repository) found to be 0 in every reachable state of
+  the original, so the mutant adds at most one early read of bank 2 a frame, whose data the restart's own reads
+  overwrite. Mutant 95 counts any read in the data stage as the high word's in `pend_high`, which only delays a
+  prefetch of the high word by a cycle; the cases never reach that state, and one that did (a scratch case) showed
+  no change at the ports. Neither change is visible at the ports within what `doc/interface.rst` specifies, which
+  leaves the stall length and first-output latency open, so no test from the specification can catch them, and
+  none was added.
 - Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
 - Five of the eight bank clock pins hang on a buffer of their own rather than on a leaf of their S1 registers,
