@@ -20,7 +20,7 @@ what breaks the rule. ``flow/trunk_first.tcl`` gains a step for it (``TRUNK_STEP
 
 The signal session (``TRUNK_STEP=signals``) and the repair step (``TRUNK_STEP=repair``) then run
 as in the seventh attempt, on ``5_local_trunks.odb`` and ``5_local.odb``. The runs were made by
-hand in ``build/flow_s8`` from ``build/flow/5_hold.odb``, with the script of commit a35babd.
+hand in ``build/flow_s8`` from ``build/flow/5_hold.odb``, with the script of commit e491d0d.
 
 Holding the signal wires
 ------------------------
@@ -130,7 +130,14 @@ at SS and hold WNS -15.9 ps at FF, on two scan inputs of bank 6's slice, a write
 So the local route moves the arrivals far less than the seventh attempt's whole route (95.6 ps of
 skew at SS, hold -25.7 ps at FF), but the skew is still 3.9 ps over the limit. The latest register
 is ``u_line_window.g_bank[7].s1_ce``, as in the seventh attempt, which sits alone behind a balance
-buffer of its own.
+buffer of its own (``clock_balance_138014``, BUFx8 in LVT). A probe outside the repository swapped
+that buffer to its SLVT twin in a copy of the database, which needs no new routing, and ran
+``tests/check_targets.tcl`` on the copy with the same extraction::
+
+  PASS  skew_slow        79.8 ps over 11396 clk flops (SPEF), limit 80 ps, arrival 373.9 ps at u_input_decoder.g_entry[1].low[69]$_DFF_P_ to 453.7 ps at u_line_window.g_bank[7].s1_ce$_SDFF_PN0_
+  PASS  skew_fast        62.8 ps over 11396 clk flops (SPEF), limit 80 ps, ...
+
+so the swap alone brings the skew under the limit, by 0.2 ps. Its effect on hold was not read.
 
 Diagnosis
 ---------
@@ -154,5 +161,5 @@ What the runs point to, not tried:
   as the spacing in the signal session;
 * for the 11 remaining shapes, the same local route again on the nets that still break the rule,
   with only their pins' holes open;
-* a faster clock buffer for ``u_line_window.g_bank[7].s1_ce`` (a swap of threshold voltage, which
-  needs no new routing) and a hold repair after the route, judged with the audit afterwards.
+* the swap of that balance buffer in the flow, with a hold repair after the route, judged with the
+  audit afterwards.

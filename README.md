@@ -133,8 +133,8 @@ Open, in `signoff/pending` and `runs/`:
   without a database. Holding the signal wires as fixed metal during the trunk session took the router 43 GB and
   stopped it (DRT-0053). Not tried: a repair that routes only the nets that its markers name, with the trunk metal
   held; keeping signal wires from the held trunk metal below M6 by the end-of-line keep-out too; the local route
-  again on the 3 nets that still break the rule; a faster clock buffer for the latest register
-  (`u_line_window.g_bank[7].s1_ce`) and a hold repair after the route; other ways to keep a second V5 out of a
+  again on the 3 nets that still break the rule; a hold repair after the route, with the latest register's balance
+  buffer swapped to SLVT, which a probe found to bring the skew at SS to 79.8 ps; other ways to keep a second V5 out of a
   window; keeping the cells on trunk nets apart at the clock stage's own legalization; and
   routing the trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
