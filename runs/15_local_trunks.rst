@@ -110,6 +110,16 @@ involve a net whose name marks a clock net (25 of them between two such nets), a
 south rows below y = 15 um, where the FIFO entries' clock buffers stand under the M6 straps. The
 seventh attempt's repair had 421 and 416 markers after its first two rounds.
 
+A second local trunk session, on the signal session's database, for the 3 nets that still break
+the rule (12 threads, ``build/flow_s8b``, a copy of the script reading ``5_local.odb``), stopped
+before its first round::
+
+  [WARNING DRT-0215] Pin clkbuf_3_0_0_u_input_decoder.u_pixel_fifo.g_entry\[1\].entry_clk/A not covered by guide.
+  [ERROR DRT-0218] Guide is not connected to design for net clknet_0_u_input_decoder.u_pixel_fifo.g_entry\[1\].entry_clk
+
+Global routing left those nets' guides apart from their pins. The cause was not traced, and the
+session was not run again.
+
 Timing
 ------
 
@@ -160,6 +170,6 @@ What the runs point to, not tried:
 * keeping the signal wires from the held trunk metal below M6 by the end-of-line keep-out as well
   as the spacing in the signal session;
 * for the 11 remaining shapes, the same local route again on the nets that still break the rule,
-  with only their pins' holes open;
+  once its global routing connects their guides to their pins;
 * the swap of that balance buffer in the flow, with a hold repair after the route, judged with the
   audit afterwards.

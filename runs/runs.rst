@@ -468,3 +468,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 170, 149, 138, 85, 85
      - 
      - ``15_local_trunks.rst``
+   * - local trunk session again on the signal session's database, for the 3 nets that still
+       break the rule (12 threads; stopped before routing with DRT-0218, guides not connected)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``15_local_trunks.rst``

@@ -131,11 +131,12 @@ Open, in `signoff/pending` and `runs/`:
   and hold 15.9 ps short at FF. The repair after it came down to 85 markers, mostly end-of-line keep-out and cut
   spacing between clock nets and their neighbours below M6, stalled there while its memory grew, and was stopped
   without a database. Holding the signal wires as fixed metal during the trunk session took the router 43 GB and
-  stopped it (DRT-0053). Not tried: a repair that routes only the nets that its markers name, with the trunk metal
-  held; keeping signal wires from the held trunk metal below M6 by the end-of-line keep-out too; the local route
-  again on the 3 nets that still break the rule; a hold repair after the route, with the latest register's balance
-  buffer swapped to SLVT, which a probe found to bring the skew at SS to 79.8 ps; other ways to keep a second V5 out of a
-  window; keeping the cells on trunk nets apart at the clock stage's own legalization; and
+  stopped it (DRT-0053). The local route again on the 3 nets that still break the rule stopped before its first
+  round on guides that global routing left apart from their pins (DRT-0218). A probe that swapped the latest
+  register's balance buffer to SLVT brought the skew at SS on the signal-routed database to 79.8 ps. Not tried: a
+  repair that routes only the nets that its markers name, with the trunk metal held; keeping signal wires from the
+  held trunk metal below M6 by the end-of-line keep-out too; a hold repair after the route; other ways to keep a
+  second V5 out of a window; keeping the cells on trunk nets apart at the clock stage's own legalization; and
   routing the trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
   spacing rule passes.
