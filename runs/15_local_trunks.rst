@@ -117,8 +117,11 @@ before its first round::
   [WARNING DRT-0215] Pin clkbuf_3_0_0_u_input_decoder.u_pixel_fifo.g_entry\[1\].entry_clk/A not covered by guide.
   [ERROR DRT-0218] Guide is not connected to design for net clknet_0_u_input_decoder.u_pixel_fifo.g_entry\[1\].entry_clk
 
-Global routing left those nets' guides apart from their pins. The cause was not traced, and the
-session was not run again.
+Global routing routed the three nets (128 um), but the detailed router, which this step runs
+without its own pin access, found their load pins outside the guides. The access points stored in
+that database come from the signal session, during which the trunk pins were disconnected, whereas
+the first local session read those of the hold ECO's route. Whether that is the cause was not
+checked, and the session was not run again.
 
 Timing
 ------
