@@ -205,7 +205,8 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        ps of skew at SS and hold 25.7 ps short at FF, which a repair route did
        not clear (``14_same_net_cuts.rst``). Routing again only the offending
        trunk nets on the hold ECO's database, with the others held, left 11
-       shapes on 3 nets, but the signal route around them ended at 1,055
+       shapes on 3 nets, and a second pass on those 3 left none, but the
+       signal route around the new trunks ended at 1,055
        markers and its repair stalled at 85, with 83.9 ps of skew at SS
        (``15_local_trunks.rst``). The rule stays open after eight attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of

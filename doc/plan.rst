@@ -431,7 +431,7 @@ that database has 311 router markers, which a repair route with every net free d
 and its new trunks put the skew at SS at 95.6 ps and hold at FF 25.7 ps short (run record
 ``14_same_net_cuts.rst``). Routing again only the offending trunk nets on the hold ECO's database,
 with the compliant trunks held and the signal wires set aside (``make trunk-local``), left 11
-offending shapes on 3 nets, but the signal route around the new trunks and the repair after it
+offending shapes on 3 nets, and a second pass on those 3 left none, but the signal route around the new trunks and the repair after it
 stalled at 1,055 and 85 markers, and the skew at SS rose to 83.9 ps (run record
 ``15_local_trunks.rst``). The final views therefore keep the hold ECO's database.
 

@@ -120,8 +120,38 @@ before its first round::
 Global routing routed the three nets (128 um), but the detailed router, which this step runs
 without its own pin access, found their load pins outside the guides. The access points stored in
 that database come from the signal session, during which the trunk pins were disconnected, whereas
-the first local session read those of the hold ECO's route. Whether that is the cause was not
-checked, and the session was not run again.
+the first local session read those of the hold ECO's route. With the step's ``-no_pin_access``
+taken out, the router ran its own pin access and routed the three nets down to 1 marker, and then
+crashed in its write-back of the access points (``odb::dbITerm::setAccessPoint``), as in the
+seventh attempt, since the set-aside signal nets are special and connected.
+
+Pin access was therefore run in a session of its own on ``5_local.odb``, with every net ordinary
+(``pin_access``, 4 minutes on 12 threads), and the local step again on that database::
+
+  Local repair: 3 of 1089 trunk nets to route again, 0 buffers without loads disconnected
+  Holes: 21 pins of 3 nets, 4 cuts between holes
+  Held trunk nets: 1086, 39279 special boxes
+  ...
+  Trunks first: 0 trunk nets unrouted, 0 with 0 shapes below M6 away from their pins, 1 DRC markers
+
+Its markers after each round were 20, 3, 3, 3, 2, 2 and 1, in 3 minutes, and the last is an M5
+short with the fence, which goes after the route. The routed audit of that database
+(``build/flow_s8b/5_local2_trunks.odb``)::
+
+  Rule 1: clk and noc_clk nets above the leaf level on M6 and M7 only, apart from pin access
+  1089 nets above the leaves, 1685 leaf nets
+  M7 trunk segments by track index mod 4: 0 on 0, 0 on 1, 7636 on 2, 0 on 3, 0 off the grid
+  pass
+  ...
+  19515 trunk boxes on M6 and M7 against 27078 boxes of other nets
+  23 trunk boxes on 12 nets break the rule
+  AUDIT FAIL (trunk_spacing)
+
+So every trunk net lies on M6 and M7 but for its pin access, for the first time in any database of
+this design. This database is not a routed design yet: its signal wires are those of the first
+signal session, 5 signal nets meet the new trunks of the three nets, the spacing rule (1b) fails on
+23 trunk boxes, and the markers of the first signal session are still there. A signal session on
+it (``TRUNK_STAGE=5_local2``) was started at the end of the session; see the last section.
 
 Timing
 ------
@@ -163,8 +193,11 @@ seventh attempt. It does not give a clean route: the markers left lie between cl
 neighbours below M6, mostly end-of-line keep-out and cut spacing around the trunks' pin access in
 the south rows, and the repair stopped improving at 85 while its memory grew. On the signal-routed
 database the skew at SS is 83.9 ps and hold misses by 15.9 ps at FF, so even a clean route would
-need a clock balance and hold repair, whose own detailed route may move trunk wires again. The
-final views therefore keep the hold ECO's database, and the rule stays open after eight attempts.
+need a clock balance and hold repair, whose own detailed route may move trunk wires again. A
+second local session on the three nets left, after a pin access session of its own, brought the
+trunk rule to a pass, so the trunk route itself is solved; what is open is a clean signal route
+around the new trunks and the timing repair after it. The final views therefore keep the hold
+ECO's database, and the rule stays open after eight attempts.
 
 What the runs point to, not tried:
 
@@ -172,7 +205,7 @@ What the runs point to, not tried:
   than the whole die, whose first round alone takes over 20 minutes on 14 threads;
 * keeping the signal wires from the held trunk metal below M6 by the end-of-line keep-out as well
   as the spacing in the signal session;
-* for the 11 remaining shapes, the same local route again on the nets that still break the rule,
-  once its global routing connects their guides to their pins;
+* the second local session's pin access session and trunk session in the flow (``make
+  trunk-local`` runs one local session, on the hold ECO's database);
 * the swap of that balance buffer in the flow, with a hold repair after the route, judged with the
   audit afterwards.

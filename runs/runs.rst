@@ -469,7 +469,8 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 
      - ``15_local_trunks.rst``
    * - local trunk session again on the signal session's database, for the 3 nets that still
-       break the rule (12 threads; stopped before routing with DRT-0218, guides not connected)
+       break the rule (12 threads; stopped before routing with DRT-0218, guides not connected;
+       with the router's own pin access, 1 marker, then a crash in its write-back)
      - 2
      - trunk route
      - 
@@ -477,5 +478,17 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 
      - 
      - 
+     - 
+     - ``15_local_trunks.rst``
+   * - local trunk session again for those 3 nets, after a pin access session of its own on the
+       signal session's database (12 threads)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 20, 3, 3, 3, 2, 2, 1 (against the fence); audit: trunk rule passes, 23 trunk boxes under the
+       double spacing, signal wires not yet routed around the new trunks
      - 
      - ``15_local_trunks.rst``

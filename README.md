@@ -26,8 +26,9 @@ aside (`runs/12_trunks_first.rst`), a sixth, which first spread the cells on tru
 a fence of wires (`runs/13_trunk_spread.rst`), and a seventh, which cut apart the pin holes of the same net too and
 for the first time routed the signal nets around the held trunks to a database, but one with router markers, a
 skew over the limit and hold misses (`runs/14_same_net_cuts.rst`). An eighth routed again, on the hold ECO's
-database itself, only the 287 trunk nets that break the rule, which left 11 offending shapes on 3 nets, but the
-signal nets routed again around them did not reach a clean route (`runs/15_local_trunks.rst`). The block
+database itself, only the 287 trunk nets that break the rule, and a second pass the 3 nets left, after which
+the trunk rule passes on the trunk route; but the signal nets routed again around the new trunks did not reach a
+clean route, and the skew rose over the limit (`runs/15_local_trunks.rst`). The block
 therefore does not meet every requirement, and the rule stands in
 `signoff/pending` with the figure of the final database.
 
@@ -131,8 +132,10 @@ Open, in `signoff/pending` and `runs/`:
   and hold 15.9 ps short at FF. The repair after it came down to 85 markers, mostly end-of-line keep-out and cut
   spacing between clock nets and their neighbours below M6, stalled there while its memory grew, and was stopped
   without a database. Holding the signal wires as fixed metal during the trunk session took the router 43 GB and
-  stopped it (DRT-0053). The local route again on the 3 nets that still break the rule stopped before its first
-  round on guides that global routing left apart from their pins (DRT-0218). A probe that swapped the latest
+  stopped it (DRT-0053). A second local session on the 3 nets that still broke the rule, after a pin access session
+  of its own, left none: on its database (`build/flow_s8b/5_local2_trunks.odb`) the audit's trunk rule passes for
+  the first time, but the signal wires are not yet routed around those nets, and the spacing rule fails on 23
+  trunk boxes. A probe that swapped the latest
   register's balance buffer to SLVT brought the skew at SS on the signal-routed database to 79.8 ps. Not tried: a
   repair that routes only the nets that its markers name, with the trunk metal held; keeping signal wires from the
   held trunk metal below M6 by the end-of-line keep-out too; a hold repair after the route; other ways to keep a
