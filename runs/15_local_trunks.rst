@@ -150,8 +150,32 @@ short with the fence, which goes after the route. The routed audit of that datab
 So every trunk net lies on M6 and M7 but for its pin access, for the first time in any database of
 this design. This database is not a routed design yet: its signal wires are those of the first
 signal session, 5 signal nets meet the new trunks of the three nets, the spacing rule (1b) fails on
-23 trunk boxes, and the markers of the first signal session are still there. A signal session on
-it (``TRUNK_STAGE=5_local2``) was started at the end of the session; see the last section.
+23 trunk boxes, and the markers of the first signal session are still there.
+
+The signal session on it (``TRUNK_STAGE=5_local2``, 12 threads, ``build/flow_s8b/logs/signals.log``)
+routed again the 5 signal nets that met the new trunks and the nets of the listed pins, and ran
+its nine rounds without a stop: 407, 340 and seven times 324 markers, in 26 minutes, with every
+held trunk wire back unchanged and no signal net left without a wire. Of the 324, 265 are M6
+spacing to the ring, 238 of them at 32 nm or more from it, so 64 nm or more from the trunk metal;
+12 more are against the ring on M6 and M7, and 47 are end-of-line keep-out, end-of-line spacing and
+cut spacing between signal wires and the held trunk metal below M6. The V5 cut spacing between
+signal nets and the M2 shorts of the first signal session are gone.
+
+The routed audit of that database (``build/flow_s8b/5_local2.odb``)::
+
+  Rule 1: clk and noc_clk nets above the leaf level on M6 and M7 only, apart from pin access
+  ...
+  pass
+  19515 trunk boxes on M6 and M7 against 27078 boxes of other nets
+  19 trunk boxes on 11 nets break the rule
+  AUDIT FAIL (trunk_spacing)
+
+Every one of the 19 boxes stands too near another clock net's metal on M6: two trunk nets of the
+FIFO entries in the south rows (both clock nets of ``u_output_packer.u_fifo`` and
+``u_input_decoder.u_pixel_fifo``), or such a trunk and the leaf net
+``u_output_packer.g_lane[5].lane_clk``. Several read 0.000 um, so they touch: these are the M6
+spacing markers and the short between trunk nets that the first local trunk session left, which
+the signal session cannot move, since it holds every trunk.
 
 Timing
 ------

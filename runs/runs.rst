@@ -492,3 +492,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
        double spacing, signal wires not yet routed around the new trunks
      - 
      - ``15_local_trunks.rst``
+   * - signal session around those trunks (12 threads)
+     - 2
+     - signal route
+     - 
+     - 
+     - 
+     - 
+     - 407, 340, then 324 (265 against the ring); audit: trunk rule passes, 19 trunk boxes on 11
+       nets under the double spacing, all against other clock nets
+     - 
+     - ``15_local_trunks.rst``
