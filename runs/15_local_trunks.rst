@@ -177,6 +177,9 @@ FIFO entries in the south rows (both clock nets of ``u_output_packer.u_fifo`` an
 spacing markers and the short between trunk nets that the first local trunk session left, which
 the signal session cannot move, since it holds every trunk.
 
+The repair step on that database (14 threads) ended its first round at 183 markers, after 24
+minutes, and was stopped in its second round at the end of the session, so it has no database.
+
 Timing
 ------
 

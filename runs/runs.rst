@@ -503,3 +503,13 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
        nets under the double spacing, all against other clock nets
      - 
      - ``15_local_trunks.rst``
+   * - repair step on that database (14 threads; stopped in its second round, no database)
+     - 2
+     - repair route
+     - 
+     - 
+     - 
+     - 
+     - 183
+     - 
+     - ``15_local_trunks.rst``

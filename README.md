@@ -137,7 +137,8 @@ Open, in `signoff/pending` and `runs/`:
   the first time. The signal session around those trunks then ran through at 324 router markers, 265 of them
   against the ring and 47 against the held trunk metal below M6, and on its database (`build/flow_s8b/5_local2.odb`)
   the trunk rule still passes, but the spacing rule fails on 19 trunk boxes that touch or crowd other clock nets
-  in the south rows, left so by the first trunk session. A probe that swapped the latest
+  in the south rows, left so by the first trunk session. A repair on that database had 183 markers after its first
+  round and was stopped at the end of the session. A probe that swapped the latest
   register's balance buffer to SLVT brought the skew at SS on the signal-routed database to 79.8 ps. Not tried: a
   repair that routes only the nets that its markers name, with the trunk metal held; keeping signal wires from the
   held trunk metal below M6 by the end-of-line keep-out too; a hold repair after the route; other ways to keep a
