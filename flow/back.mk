@@ -9,7 +9,8 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first trunk-local eco extract-eco \
+.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first trunk-local trunk-settle \
+  trunk-local-repair eco extract-eco \
   eco-hold finish \
   audit audit-defects
 
@@ -135,32 +136,69 @@ trunks-first: trunk-access
 
 # The eighth attempt (runs/15_local_trunks.rst) takes the trunks-first sessions to the hold ECO's
 # database itself: only the trunk nets that break the rule are routed again, the other trunks are
-# held, and only the signal nets that meet the new trunks are routed again around them, before the
-# repair step routes the whole die with every net free. The trunk and signal sessions run on 8 and
-# 12 threads, as in the recorded runs. The trunk session left 11 offending shapes, the signal
-# session 1,055 router markers and the repair 85 when it was stopped, so the final views stay on
-# the hold ECO's database.
+# held, and only the signal nets that meet the new trunks are routed again around them. A pin
+# access session of its own on that database, a second local trunk session for the trunk nets left
+# breaking the rule and a second signal session follow. The trunk and signal sessions and the pin
+# access run on 8, 12 and 12 threads, as in the recorded runs. The first trunk session left 11
+# offending shapes, the second none, and the second signal session 324 router markers.
 OPENROAD_LOCAL_SIGNALS := $(subst -threads $(NUM_CORES),-threads 12,$(OPENROAD))
+TRUNK_FILES := $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl flow/rule_padding.tcl
 trunk-local: eco-hold
 	$(call stage,$(FLOW_BUILD)/5_local_trunks.stamp, \
-	  $(FLOW_BUILD)/5_hold.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
-	  flow/rule_padding.tcl,, \
+	  $(FLOW_BUILD)/5_hold.odb $(TRUNK_FILES),, \
 	  TRUNK_STEP=local TRUNK_STAGE=5_local $(subst -threads $(NUM_CORES),-threads 8,$(OPENROAD)) \
 	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local_trunks.log)
 	$(call stage,$(FLOW_BUILD)/5_local.stamp, \
-	  $(FLOW_BUILD)/5_local_trunks.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
-	  flow/rule_padding.tcl flow/signals_no_access.txt,, \
+	  $(FLOW_BUILD)/5_local_trunks.odb $(TRUNK_FILES) flow/signals_no_access.txt,, \
 	  TRUNK_STEP=signals TRUNK_STAGE=5_local $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
 	    | tee $(LOG_DIR)/5_local_signals.log)
-	$(call stage,$(FLOW_BUILD)/5_local_repair.stamp, \
-	  $(FLOW_BUILD)/5_local.odb $(PADDING_LIST) $(COMMON) flow/trunk_first.tcl flow/clock_common.tcl \
-	  flow/rule_padding.tcl flow/repair_no_access.txt,, \
-	  TRUNK_STEP=repair TRUNK_STAGE=5_local $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 \
-	    | tee $(LOG_DIR)/5_local_repair.log)
+	$(call stage,$(FLOW_BUILD)/5_local_access.stamp, \
+	  $(FLOW_BUILD)/5_local.odb $(TRUNK_FILES),, \
+	  TRUNK_STEP=access TRUNK_STAGE=5_local $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local_access.log)
+	$(call stage,$(FLOW_BUILD)/5_local2_trunks.stamp, \
+	  $(FLOW_BUILD)/5_local_access.odb $(TRUNK_FILES),, \
+	  TRUNK_STEP=local TRUNK_STAGE=5_local2 TRUNK_INPUT=5_local_access.odb $(OPENROAD_LOCAL_SIGNALS) \
+	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local2_trunks.log)
+	$(call stage,$(FLOW_BUILD)/5_local2.stamp, \
+	  $(FLOW_BUILD)/5_local2_trunks.odb $(TRUNK_FILES) flow/signals_no_access.txt,, \
+	  TRUNK_STEP=signals TRUNK_STAGE=5_local2 $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local2_signals.log)
+
+# The settle step routes again, around the held trunks and without the ring, the signal nets that
+# the second signal session's markers name; the settled database is extracted, the hold step swaps
+# the clock buffers of flow/clock_vt_swap.txt and repairs hold on that extraction, and routes the
+# new and changed nets around the held trunks; its database is extracted for the checks.
+trunk-settle: trunk-local
+	$(call stage,$(FLOW_BUILD)/5_local2_settled.stamp, \
+	  $(FLOW_BUILD)/5_local2.odb $(FLOW_BUILD)/reports/5_local2_signals_drc.rpt $(TRUNK_FILES) \
+	  flow/signals_no_access.txt,, \
+	  TRUNK_STEP=settle TRUNK_STAGE=5_local2 $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local2_settle.log)
+	$(call stage,$(FLOW_BUILD)/5_local2_settled_extract.stamp, \
+	  $(FLOW_BUILD)/5_local2_settled.odb $(COMMON) flow/extract.tcl,, \
+	  EXTRACT_STAGE=5_local2_settled $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_local2_settled_extract.log)
+	$(call stage,$(FLOW_BUILD)/5_local2_hold.stamp, \
+	  $(FLOW_BUILD)/5_local2_settled.odb $(FLOW_BUILD)/5_local2_settled.spef $(TRUNK_FILES) \
+	  flow/signals_no_access.txt flow/clock_vt_swap.txt,, \
+	  TRUNK_STEP=hold TRUNK_STAGE=5_local2 $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local2_hold.log)
+	$(call stage,$(FLOW_BUILD)/5_local2_hold_extract.stamp, \
+	  $(FLOW_BUILD)/5_local2_hold.odb $(COMMON) flow/extract.tcl,, \
+	  EXTRACT_STAGE=5_local2_hold $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_local2_hold_extract.log)
+
+# The repair step routes the whole die with every net free. On the first signal session's
+# database it came down to 85 markers, and on the second's it had 183 after its first round; both
+# runs were stopped (runs/15_local_trunks.rst).
+trunk-local-repair: trunk-local
+	$(call stage,$(FLOW_BUILD)/5_local2_repair.stamp, \
+	  $(FLOW_BUILD)/5_local2.odb $(TRUNK_FILES) flow/repair_no_access.txt,, \
+	  TRUNK_STEP=repair TRUNK_STAGE=5_local2 $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local2_repair.log)
 
 # The final views come from the hold ECO's database, or from another routed database named by
 # ROUTED_DB, such as build/flow/5_trunk.odb.
-ROUTED_STAGE = $(if $(filter %5_local.odb %5_local_repair.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))))
+ROUTED_STAGE = $(if $(filter %5_local2_hold.odb %5_local2_settled.odb,$(ROUTED_DB)),trunk-settle,$(if $(filter %5_local2_repair.odb,$(ROUTED_DB)),trunk-local-repair,$(if $(filter %5_local.odb %5_local2.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))))))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \

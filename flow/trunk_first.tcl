@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 # The trunk nets are routed before the signal nets around them, in two sessions on the placement
 # and netlist of the hold ECO, with the cells on trunk nets spread by flow/trunk_spread.tcl, after
 # the pin access session of flow/trunk_route.tcl (TRUNK_STEP=access):
+#   TRUNK_STEP=access  pin access alone on ${stage}.odb, for a later local pass (TRUNK_INPUT).
 #   TRUNK_STEP=trunks  every trunk net is routed on a die without signal wires: the signal nets'
 #                      wires are set aside and the nets made special, so that neither router
 #                      touches them, and M2 to M4 are closed except for pin holes cut apart
@@ -22,6 +23,12 @@ set ::clock_tree_built 1
 #   TRUNK_STEP=repair  every net is an ordinary net again, and the detailed router repairs the
 #                      markers that the signal session left against the held trunks, where it
 #                      may move trunk wires too; the shapes below M6 that this costs are counted.
+#   TRUNK_STEP=settle  as signals, on the signal session's database, but without the ring: the
+#                      signal nets that the signal session's markers name lose their wires and are
+#                      routed again around the held trunks, and every other wire stays.
+#   TRUNK_STEP=hold    hold repair on the settled database with its own extraction
+#                      (${stage}_settled.spef from flow/extract.tcl), as flow/eco_hold.tcl does it,
+#                      and the new and changed nets routed around the held trunks as in settle.
 # The earlier attempts routed the trunk nets among the signal wires, which left them too little
 # room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). The fifth attempt
 # (runs/12_trunks_first.rst) closed M5 by obstructions: its trunk session left router markers,
@@ -29,12 +36,26 @@ set ::clock_tree_built 1
 # stopped in its third round on a scan input without an access point (DRT-1231). The sixth
 # (runs/13_trunk_spread.rst) spreads the cells first and closes M5 by the fence.
 set step $::env(TRUNK_STEP)
-if {$step ni {trunks local signals repair}} {
-  error "trunks first: TRUNK_STEP is $step, not trunks, local, signals or repair"
+if {$step ni {access trunks local signals repair settle hold}} {
+  error "trunks first: TRUNK_STEP is $step, not access, trunks, local, signals, repair, settle or hold"
 }
 set stage [expr {[info exists ::env(TRUNK_STAGE)] ? $::env(TRUNK_STAGE) : "5_first"}]
-open_stage [dict get [list trunks 5_trunk_access.odb local 5_hold.odb signals ${stage}_trunks.odb \
-  repair $stage.odb] $step]
+# PIN ACCESS
+# A later local pass starts from the signal session's database, whose access points were made
+# while the trunk pins were disconnected. The local step runs the router without its own pin
+# access, which then found the load pins outside the guides (DRT-0218), and the router's own pin
+# access crashed in its write-back (runs/15_local_trunks.rst), so pin access runs here first, in a
+# session of its own, with every net ordinary.
+if {$step eq "access"} {
+  open_stage $stage.odb
+  pin_access
+  save_stage ${stage}_access.odb
+  exit 0
+}
+# The local step reads the hold ECO's database, or the one that TRUNK_INPUT names.
+set local_input [expr {[info exists ::env(TRUNK_INPUT)] && $::env(TRUNK_INPUT) ne "" ? $::env(TRUNK_INPUT) : "5_hold.odb"}]
+open_stage [dict get [list trunks 5_trunk_access.odb local $local_input signals ${stage}_trunks.odb \
+  repair $stage.odb settle $stage.odb hold ${stage}_settled.odb] $step]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set reports $build_dir/reports
@@ -224,12 +245,75 @@ if {$step in {trunks local}} {
         set found 1
       }
     }
+    # With TRUNK_AUDIT naming the routed audit's report of the input database, the trunk nets on
+    # both sides of each box that breaks the double spacing (rule 1b) against another trunk net
+    # are routed again too. The second local session left 19 such boxes on 11 nets, 15 of them
+    # between trunks of the FIFO entry clocks in the south rows, some touching
+    # (runs/15_local_trunks.rst). Only pairs of trunk nets are taken: a trunk box beside a signal
+    # net's metal is left to the signal session, which routes that net again around the trunk.
+    set spacing_nets {}
+    if {[info exists ::env(TRUNK_AUDIT)] && $::env(TRUNK_AUDIT) ne ""} {
+      set channel [open $::env(TRUNK_AUDIT)]
+      set lines [split [read $channel] "\n"]
+      close $channel
+      set section 0
+      set seen_section 0
+      foreach line $lines {
+        if {[string match "Rule 1b:*" $line]} {
+          set section 1
+          set seen_section 1
+          continue
+        }
+        if {[string match "Rule *" $line]} { set section 0 }
+        if {!$section || ![string match "*FAIL *" $line]} continue
+        if {![regexp {FAIL (\S+) has M[67] at .* um from (\S+)$} $line -> first second]} {
+          error "trunks first: unparsed audit line: $line"
+        }
+        set pair {}
+        foreach name [list $first $second] {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} { error "trunks first: the audit names $name, which is no net here" }
+          if {[dict exists $trunk_set $net]} { lappend pair $net }
+        }
+        if {[llength $pair] == 2} { foreach net $pair { dict set spacing_nets $net 1 } }
+      }
+      if {!$seen_section} { error "trunks first: $::env(TRUNK_AUDIT) has no rule 1b section" }
+      puts "Trunk nets under the double spacing in $::env(TRUNK_AUDIT): [dict size $spacing_nets]"
+    }
+    # With TRUNK_MARKERS naming an earlier local session's marker report, the trunk nets that its
+    # markers name are routed again too, except where a marker lies against the temporary fence or
+    # covers, which go after the route.
+    if {[info exists ::env(TRUNK_MARKERS)] && $::env(TRUNK_MARKERS) ne ""} {
+      set channel [open $::env(TRUNK_MARKERS)]
+      set text [read $channel]
+      close $channel
+      set records [regexp -all -inline -line {^\s*srcs:.*$} $text]
+      if {[llength $records] != [regexp -all -line {^\s*violation type:} $text]} {
+        error "trunks first: $::env(TRUNK_MARKERS) has markers without sources"
+      }
+      set marked 0
+      foreach record $records {
+        if {[regexp {obstruction|net:trunk_fence} $record]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $record] {
+          if {$name eq "trunk_hold"} continue
+          set net [$block findNet $name]
+          if {$net eq "NULL"} { error "trunks first: the markers name $name, which is no net here" }
+          if {[dict exists $trunk_set $net]} {
+            dict set spacing_nets $net 1
+            incr marked
+          }
+        }
+      }
+      puts "Trunk nets named by markers in $::env(TRUNK_MARKERS): $marked"
+    }
     set route_nets {}
     set kept {}
     foreach net $trunk_nets {
       if {[dict exists $dropped $net]} continue
       lappend kept $net
-      if {[dict exists $fed $net] || [stray_shapes $net] != 0} { lappend route_nets $net }
+      if {[dict exists $fed $net] || [dict exists $spacing_nets $net] || [stray_shapes $net] != 0} {
+        lappend route_nets $net
+      }
     }
     dict for {net unused} $dropped {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -899,6 +983,95 @@ if {$step eq "repair"} {
   exit 0
 }
 
+# HOLD REPAIR
+# As flow/eco_hold.tcl, on the settled database: buffers on the data paths, the cells in place
+# locked while the new ones are legalized, and the changed nets without wires. The trunk nets
+# must keep their pins, since their wires are held as they are.
+if {$step eq "hold"} {
+  proc report_corners {title} {
+    puts "\n$title"
+    foreach corner {slow fast} {
+      puts [format "  %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]]
+    }
+  }
+  # CLOCK BUFFER SWAPS
+  # flow/clock_vt_swap.txt lists clock buffers that take another threshold voltage of the same
+  # footprint, which keeps their pins and so the held trunk wires, with the reason for each.
+  set channel [open flow/clock_vt_swap.txt]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength [regexp -all -inline {\S+} $line]] != 2} { error "trunks first: unparsed swap line: $line" }
+    lassign [regexp -all -inline {\S+} $line] name vt
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "trunks first: no instance $name to swap" }
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$vt" new]} {
+      error "trunks first: [$master getName] of $name has no threshold voltage suffix"
+    }
+    set other [[ord::get_db] findMaster $new]
+    if {$other eq "NULL"} { error "trunks first: no master $new for $name" }
+    if {[$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+      error "trunks first: $new and [$master getName] differ in size"
+    }
+    $inst swapMaster $other
+    puts "Clock buffer $name: [$master getName] -> $new"
+  }
+  close $channel
+  set spef $build_dir/${stage}_settled.spef
+  if {![file exists $spef]} { error "trunks first: no extraction at $spef" }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  report_corners "Timing of the settled route"
+  proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+      set names {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+      }
+      dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+  }
+  set pins_before [net_pins]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst [[$inst getMaster] getName] }
+  }
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+  global_route -start_incremental -allow_congestion
+  repair_timing -hold -hold_margin 10 -verbose
+  set locked {}
+  dict for {inst master} $placed {
+    if {[[$inst getMaster] getName] eq $master} { lappend locked $inst }
+  }
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  set changed 0
+  set touched 0
+  dict for {name names} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $names} continue
+    incr changed
+    set net [$block findNet $name]
+    if {[dict exists $trunk_set $net]} { error "trunks first: hold repair changed the trunk net $name" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "Hold repair: $changed nets new or changed, wires of $touched more removed for rerouting"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_${stage}_hold.rpt
+  report_corners "Timing after hold repair, estimated on the changed nets"
+}
+
 # SIGNALS AROUND THE TRUNKS
 set unrouted 0
 set stray_total 0
@@ -972,6 +1145,38 @@ foreach net [$block getNets] {
   if {$hit} { lappend conflicts $net }
 }
 puts "Signal nets whose wires meet trunk metal or its spacing: [llength $conflicts]"
+if {$step eq "hold"} { set conflicts {} }
+if {$step eq "settle"} {
+  # The signal session's markers lie where its route did not converge, and most of its last ones
+  # are spacing to the ring's own corners and joins, which no wire breaks once the ring is gone
+  # (runs/15_local_trunks.rst). Here the nets that its markers name are routed again from
+  # scratch, with the trunks held and no ring; the audit's rule 1b judges the double spacing.
+  set channel [open $build_dir/reports/${stage}_signals_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set named {}
+  set marker_count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    incr marker_count
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {$name in {trunk_hold trunk_ring trunk_fence}} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "trunks first: the signal session's markers name $name, which is no net here" }
+      if {[dict exists $trunk_set $net] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set named $net 1
+    }
+  }
+  if {$marker_count != [regexp -all -line {^\s*violation type:} $text]} {
+    error "trunks first: the signal session's marker report has markers without sources"
+  }
+  set conflicts {}
+  dict for {net unused} $named {
+    if {[$net getWire] ne "NULL"} { lappend conflicts $net }
+  }
+  puts "Settle: $marker_count markers of the signal session name [llength $conflicts] signal nets with wires"
+}
 
 # HELD TRUNKS
 proc wire_signature {net} {
@@ -1040,6 +1245,7 @@ set ring [odb::dbNet_create $block trunk_ring]
 $ring setSpecial
 set ring_wire [odb::dbSWire_create $ring ROUTED]
 set ring_boxes 0
+if {$step in {settle hold}} { set halos {} }
 foreach halo $halos {
   lassign $halo layer xlo ylo xhi yhi
   # The halo is the trunk box grown by the spacing; the ring is the halo less the trunk box.
@@ -1072,9 +1278,9 @@ global_route -congestion_report_file $reports/congestion_first_signals.rpt -verb
 # The route runs nine rounds: in the sixth attempt's ring run the markers stayed at 286 from the
 # sixth round to the eleventh, and the repair step (TRUNK_STEP=repair) takes the rest with the
 # ring gone and the trunk wires free.
-route_with_retries flow/signals_no_access.txt $reports/${stage}_signals_drc.rpt \
-  {-drc_report_iter_step 5 -droute_end_iter 8}
-save_stage ${stage}_signals_routed.odb
+set drc_report $reports/${stage}_[dict get {signals signals settle settle hold hold} $step]_drc.rpt
+route_with_retries flow/signals_no_access.txt $drc_report {-drc_report_iter_step 5 -droute_end_iter 8}
+if {$step eq "signals"} { save_stage ${stage}_signals_routed.odb }
 
 # RESTORE
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
@@ -1099,8 +1305,8 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
 check_antennas -report_file $reports/first_antennas.log
-set channel [open $reports/${stage}_signals_drc.rpt]
+set channel [open $drc_report]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-puts "Trunks first, signals: $markers DRC markers, $unrouted signal nets with pins but no wire"
-save_stage $stage.odb
+puts "Trunks first, $step: $markers DRC markers, $unrouted signal nets with pins but no wire"
+save_stage [dict get [list signals $stage.odb settle ${stage}_settled.odb hold ${stage}_hold.odb] $step]
