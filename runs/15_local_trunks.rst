@@ -236,3 +236,69 @@ What the runs point to, not tried:
   trunk-local`` runs one local session, on the hold ECO's database);
 * the swap of that balance buffer in the flow, with a hold repair after the route, judged with the
   audit afterwards.
+
+Spacing passes
+--------------
+
+The spacing rule (1b) failed on the second signal session's database on 19 trunk boxes between
+trunk nets in the south rows, which the signal session cannot move, since it holds every trunk.
+Two more local trunk sessions were run by hand in ``build/flow_s9`` on it, to route those trunk
+nets again, with the script of commit b0e5b39 except that the third session's reading of the audit
+took both nets of every rule 1b failure, not only pairs of trunk nets. A rerun with the pair
+filter chose the same 11 nets and was stopped after that count, since it would repeat the run:
+
+* a pin access session of its own on ``5_local2.odb`` (``TRUNK_STEP=access``, 8 threads,
+  6 minutes), written as ``5_local2_access.odb``;
+* a third local session on that database (``TRUNK_STAGE=5_local3``,
+  ``TRUNK_INPUT=5_local2_access.odb``, 8 threads), with ``TRUNK_AUDIT`` naming the routed audit's
+  report of ``5_local2.odb``, so that the trunk nets on both sides of each rule 1b failure between
+  two trunk nets are routed again: 11 nets;
+* a fourth local session on the third one's trunk database (``TRUNK_STAGE=5_local4``,
+  ``TRUNK_INPUT=5_local3_trunks.odb``, 8 threads), with ``TRUNK_MARKERS`` naming the third
+  session's marker report, so that the trunk nets its markers name, those against the covers and
+  the fence aside, are routed again: 3 nets.
+
+The third session's markers after each round were 155, 39, 22, 17, 17, 8 and 8. Of the last 8, 6
+lie against the fence and 1 against an M4 cover, which go after the route, and 1 is an M6 spacing
+marker between ``clknet_0`` and ``clknet_3_0_0`` of ``u_output_packer.u_fifo.g_entry[2]``. The
+stage's own count left 1 shape below M6 away from its pin, on
+``clknet_3_2_0_u_output_packer.u_fifo.g_entry[2].entry_clk``. The fourth session's markers were 39,
+6, 2, 2 and 2, both of the last M5 shorts with the fence, and the same net kept its one offending
+path: its load pin ``clkbuf_4_5__f_...g_entry[2]/A`` (x 179.838 to 179.88 um, y 24.867 to
+25.083 um) is reached by M3 down to y 24.06 um, then M4 and M5 (x 180.48 to 180.504 um, y 23.876 to
+24.072 um) through the fence, and a V5 cut at about y 23.88 um, which lies about 7 nm beyond the
+rule's reach of that pin. Above the pin, M6 holds the VDD and VSS straps (y 24.129 to 24.801 um).
+On ``5_local2.odb`` the same net reached that pin by compliant M6 directly above it (x 179.328 to
+180.076 um, y 24.896 to 24.928 um), so the new route lost the site the older one had used.
+
+An audit of the third session's trunk database was started but did not end before the machine
+was replaced, so it has no figure, and neither session was followed by a signal session. These
+passes therefore end with the spacing boxes of ``5_local2.odb`` routed apart, by the stage's count,
+and one pin of one net broken instead; neither database was taken further.
+
+Timing of the second signal session's database
+----------------------------------------------
+
+``EXTRACT_STAGE=5_local2 flow/extract.tcl`` and ``tests/check_targets.tcl`` on it read a skew of
+84.0 ps at SS (limit 80 ps; latest ``u_line_window.g_bank[7].s1_ce`` at 457.8 ps, next latest a
+tail entry of the output FIFO at 444.0 ps, earliest ``u_input_decoder.g_entry[1].low[69]`` at
+373.9 ps) and 64.2 ps at FF. The timing probe outside the repository read setup WNS +11.4 ps at SS
+and hold WNS -15.9 ps at FF, on scan inputs of bank 6's slice and a write data pin of bank 6's
+macro. The s1_ce register hangs alone on ``clock_balance_138014`` (BUFx8 in LVT), behind
+``clkbuf_leaf_7_clk_regs`` (BUFx8 in LVT, fanout 4). A probe outside the repository swapped both
+to their SLVT twins, of the same footprint, in a copy of the database and read 70.2 ps of skew at
+SS and 60.4 ps at FF with the same extraction; the balance buffer alone gave 79.8 ps. The two
+swaps are listed in ``flow/clock_vt_swap.txt``, which the hold step (``TRUNK_STEP=hold``) applies
+before its hold repair.
+
+The flow after the second signal session
+----------------------------------------
+
+``make trunk-local`` now runs the first local session, the first signal session, the pin access
+session, the second local session and the second signal session. ``make trunk-settle`` follows with
+a settle step (``TRUNK_STEP=settle``), which routes again, around the held trunks and without the
+ring, only the signal nets that the second signal session's markers name, an extraction, the hold
+step, which swaps the listed clock buffers, repairs hold on that extraction as the hold ECO does
+and routes the new and changed nets around the held trunks, and a last extraction. The whole-die
+repair is ``make trunk-local-repair``. The settle and hold steps have not been run yet, so no
+figure stands for them.

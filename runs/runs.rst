@@ -513,3 +513,37 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 183
      - 
      - ``15_local_trunks.rst``
+   * - pin access session of its own on the second signal session's database (8 threads)
+     - 2
+     - pin access
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``15_local_trunks.rst``
+   * - third local trunk session, on the 11 trunk nets of the 19 boxes under the double spacing
+       (8 threads)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 155, 39, 22, 17, 17, 8, 8 (7 against the covers and fence); 1 shape below M6 away from its
+       pin by the stage's count; no audit figure
+     - 
+     - ``15_local_trunks.rst``
+   * - fourth local trunk session, on the 3 trunk nets that the third session's markers name
+       (8 threads)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 39, 6, 2, 2, 2 (against the fence); the same pin reached by V5 about 7 nm beyond the rule's
+       reach
+     - 
+     - ``15_local_trunks.rst``
