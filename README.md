@@ -43,7 +43,11 @@ with that run's parasitics. The run records are in `runs/` (`09_routed_clock_rep
 `10_trunk_route.rst` for the third attempt at the trunk rule and the run without `--record`, `11_trunk_holes.rst`,
 `12_trunks_first.rst`, `13_trunk_spread.rst`, `14_same_net_cuts.rst` and `15_local_trunks.rst` for the fourth to eighth attempts, whose databases were not taken into
 the final views). The audit's trunk
-spacing rule (1b) was added at commit `57c0484` and ran on the same database.
+spacing rule (1b) was added at commit `57c0484` and ran on the same database. On a new machine, `make finish` at commit `b0e5b39` rebuilt
+the final database from an empty build folder, and its router logs give the same markers after each pass as
+the recorded runs (route 15,310, 1,630, 644, 6, 1, 1 and 0; hold ECO 30, 1 and 0) and its hold ECO read the same
+timing before repair (setup +21.5 ps at SS, hold -1.6 ps at FF); sign-off and the own checks were not run again
+on that rebuild.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -139,8 +143,13 @@ Open, in `signoff/pending` and `runs/`:
   the trunk rule still passes, but the spacing rule fails on 19 trunk boxes that touch or crowd other clock nets
   in the south rows, left so by the first trunk session. A repair on that database had 183 markers after its first
   round and was stopped at the end of the session. A probe that swapped the latest
-  register's balance buffer to SLVT brought the skew at SS on the signal-routed database to 79.8 ps. Not tried: a
-  repair that routes only the nets that its markers name, with the trunk metal held; keeping signal wires from the
+  register's balance buffer to SLVT brought the skew at SS on the signal-routed database to 79.8 ps. Two more local sessions on the trunk nets of those 19 boxes routed them apart by the stage's count, but left
+  one load pin reached through the M5 fence by a V5 cut about 7 nm beyond the rule's reach; neither database was
+  taken further. With the latest register's balance buffer and its leaf buffer in SLVT, a probe read 70.2 ps of
+  skew at SS. `make trunk-local` now runs both local and signal sessions with the pin access between them, and
+  `make trunk-settle` adds a settle route of the nets that the markers name, without the ring, and a hold step
+  with those two swaps; neither of the new steps has been run. Not tried: a
+  repair that routes only the nets that its markers name, with the trunk metal held, beyond that settle step; keeping signal wires from the
   held trunk metal below M6 by the end-of-line keep-out too; a hold repair after the route; other ways to keep a
   second V5 out of a window; keeping the cells on trunk nets apart at the clock stage's own legalization; and
   routing the trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
@@ -178,7 +187,8 @@ line that counts the steps that passed and failed.
 four-state reset simulation, the scan shift simulation, the routed audit, the floorplan and target checks, each
 with its bad-input run that must fail. A whole run takes hours, mostly gate simulation and DRC. Other targets:
 `make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `extract-eco`,
-`eco-hold`, `finish`, `trunk-spread`, `trunk-access`, `trunk`, `trunks-first`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
+`eco-hold`, `finish`, `trunk-spread`, `trunk-access`, `trunk`, `trunks-first`, `trunk-local`, `trunk-settle`,
+`trunk-local-repair`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
 extraction of the routed database, then the hold ECO on the extraction of the ECO's routing, and writes the final
 views from the hold ECO's database. `make trunk` routes again, in passes, the trunk nets that break the trunk
 rule on the hold ECO's database with `TRUNK_SOURCE=5_hold.odb` (`runs/11_trunk_holes.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb`
