@@ -9,7 +9,7 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first trunk-local trunk-settle \
+.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first trunk-local trunk-settle trunk-space \
   trunk-local-repair eco extract-eco \
   eco-hold finish \
   audit audit-defects
@@ -187,6 +187,70 @@ trunk-settle: trunk-local
 	  $(FLOW_BUILD)/5_local2_hold.odb $(COMMON) flow/extract.tcl,, \
 	  EXTRACT_STAGE=5_local2_hold $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_local2_hold_extract.log)
 
+# The space step routes again, with the ring around the trunk metal near them, the signal nets that
+# the routed audit of the hold step's database names beside a trunk (rule 1b). A pin access session,
+# two more local trunk sessions, on the trunk nets that the audit names beside another trunk and
+# those that the first local session's markers name, then on those that the third session's
+# markers name, a second space step for the signal nets that meet the new trunks, a third, which
+# routes the nets that the second left without wires, and a fourth, for the net that the third's
+# marker names, follow. The slew ECO swaps the drivers of pins over the slew limit to SLVT on that database's extraction
+# (runs/16_settle_and_space.rst).
+AUDIT_STAGE = AUDIT_DB=$(FLOW_BUILD)/$(1).odb PADDING_LIST=$(PADDING_LIST) \
+  AUDIT_REPORT=$(FLOW_BUILD)/reports/$(1)_audit.txt FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) \
+  FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(NETLIST) openroad -no_init -no_splash -threads 2 -exit \
+  tests/audit_rules.tcl > $(LOG_DIR)/$(1)_audit.log 2>&1 \
+  || grep -q "^AUDIT FAIL" $(FLOW_BUILD)/reports/$(1)_audit.txt
+OPENROAD_LOCAL_TRUNKS := $(subst -threads $(NUM_CORES),-threads 8,$(OPENROAD))
+trunk-space: trunk-settle
+	$(call stage,$(FLOW_BUILD)/5_local2_hold_audit.stamp, \
+	  $(FLOW_BUILD)/5_local2_hold.odb $(PADDING_LIST) tests/audit_rules.tcl,, \
+	  $(call AUDIT_STAGE,5_local2_hold))
+	$(call stage,$(FLOW_BUILD)/5_local2_spaced.stamp, \
+	  $(FLOW_BUILD)/5_local2_hold.odb $(FLOW_BUILD)/reports/5_local2_hold_audit.txt $(TRUNK_FILES) \
+	  flow/signals_no_access.txt,, \
+	  TRUNK_STEP=space TRUNK_STAGE=5_local2 TRUNK_SPACE_AUDIT=$(FLOW_BUILD)/reports/5_local2_hold_audit.txt \
+	    $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local2_space.log)
+	$(call stage,$(FLOW_BUILD)/5_local2_spaced_audit.stamp, \
+	  $(FLOW_BUILD)/5_local2_spaced.odb $(PADDING_LIST) tests/audit_rules.tcl,, \
+	  $(call AUDIT_STAGE,5_local2_spaced))
+	$(call stage,$(FLOW_BUILD)/5_local2_spaced_access.stamp, \
+	  $(FLOW_BUILD)/5_local2_spaced.odb $(TRUNK_FILES),, \
+	  TRUNK_STEP=access TRUNK_STAGE=5_local2_spaced $(OPENROAD_LOCAL_SIGNALS) flow/trunk_first.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local2_spaced_access.log)
+	$(call stage,$(FLOW_BUILD)/5_local3_trunks.stamp, \
+	  $(FLOW_BUILD)/5_local2_spaced_access.odb $(FLOW_BUILD)/reports/5_local2_spaced_audit.txt \
+	  $(FLOW_BUILD)/reports/5_local_trunks_drc.rpt $(TRUNK_FILES),, \
+	  TRUNK_STEP=local TRUNK_STAGE=5_local3 TRUNK_INPUT=5_local2_spaced_access.odb \
+	    TRUNK_AUDIT=$(FLOW_BUILD)/reports/5_local2_spaced_audit.txt \
+	    TRUNK_MARKERS=$(FLOW_BUILD)/reports/5_local_trunks_drc.rpt $(OPENROAD_LOCAL_TRUNKS) \
+	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local3_trunks.log)
+	$(call stage,$(FLOW_BUILD)/5_local4_trunks.stamp, \
+	  $(FLOW_BUILD)/5_local3_trunks.odb $(FLOW_BUILD)/reports/5_local3_trunks_drc.rpt $(TRUNK_FILES),, \
+	  TRUNK_STEP=local TRUNK_STAGE=5_local4 TRUNK_INPUT=5_local3_trunks.odb \
+	    TRUNK_MARKERS=$(FLOW_BUILD)/reports/5_local3_trunks_drc.rpt $(OPENROAD_LOCAL_TRUNKS) \
+	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local4_trunks.log)
+	$(call stage,$(FLOW_BUILD)/5_local4_spaced.stamp, \
+	  $(FLOW_BUILD)/5_local4_trunks.odb $(TRUNK_FILES) flow/signals_no_access.txt,, \
+	  TRUNK_STEP=space TRUNK_STAGE=5_local4 TRUNK_SPACE_INPUT=5_local4_trunks.odb $(OPENROAD_LOCAL_SIGNALS) \
+	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local4_space.log)
+	$(call stage,$(FLOW_BUILD)/5_local5_spaced.stamp, \
+	  $(FLOW_BUILD)/5_local4_spaced.odb $(TRUNK_FILES) flow/signals_no_access.txt,, \
+	  TRUNK_STEP=space TRUNK_STAGE=5_local5 TRUNK_SPACE_INPUT=5_local4_spaced.odb $(OPENROAD_LOCAL_SIGNALS) \
+	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local5_space.log)
+	$(call stage,$(FLOW_BUILD)/5_local6_spaced.stamp, \
+	  $(FLOW_BUILD)/5_local5_spaced.odb $(FLOW_BUILD)/reports/5_local5_space_drc.rpt $(TRUNK_FILES) \
+	  flow/signals_no_access.txt,, \
+	  TRUNK_STEP=space TRUNK_STAGE=5_local6 TRUNK_SPACE_INPUT=5_local5_spaced.odb \
+	    TRUNK_SPACE_MARKERS=$(FLOW_BUILD)/reports/5_local5_space_drc.rpt $(OPENROAD_LOCAL_SIGNALS) \
+	    flow/trunk_first.tcl 2>&1 | tee $(LOG_DIR)/5_local6_space.log)
+	$(call stage,$(FLOW_BUILD)/5_local6_spaced_extract.stamp, \
+	  $(FLOW_BUILD)/5_local6_spaced.odb $(COMMON) flow/extract.tcl,, \
+	  EXTRACT_STAGE=5_local6_spaced $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_local6_spaced_extract.log)
+	$(call stage,$(FLOW_BUILD)/5_local6_spaced_slew.stamp, \
+	  $(FLOW_BUILD)/5_local6_spaced.odb $(FLOW_BUILD)/5_local6_spaced.spef $(COMMON) flow/eco_slew.tcl,, \
+	  SLEW_STAGE=5_local6_spaced $(subst -threads $(NUM_CORES),-threads 2,$(OPENROAD)) flow/eco_slew.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local6_slew.log)
+
 # The repair step routes the whole die with every net free. On the first signal session's
 # database it came down to 85 markers, and on the second's it had 183 after its first round; both
 # runs were stopped (runs/15_local_trunks.rst).
@@ -198,7 +262,7 @@ trunk-local-repair: trunk-local
 
 # The final views come from the hold ECO's database, or from another routed database named by
 # ROUTED_DB, such as build/flow/5_trunk.odb.
-ROUTED_STAGE = $(if $(filter %5_local2_hold.odb %5_local2_settled.odb,$(ROUTED_DB)),trunk-settle,$(if $(filter %5_local2_repair.odb,$(ROUTED_DB)),trunk-local-repair,$(if $(filter %5_local.odb %5_local2.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))))))
+ROUTED_STAGE = $(if $(filter %5_local6_spaced_slew.odb %5_local6_spaced.odb,$(ROUTED_DB)),trunk-space,$(if $(filter %5_local2_hold.odb %5_local2_settled.odb,$(ROUTED_DB)),trunk-settle,$(if $(filter %5_local2_repair.odb,$(ROUTED_DB)),trunk-local-repair,$(if $(filter %5_local.odb %5_local2.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))))))))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \

@@ -29,6 +29,12 @@ set ::clock_tree_built 1
 #   TRUNK_STEP=hold    hold repair on the settled database with its own extraction
 #                      (${stage}_settled.spef from flow/extract.tcl), as flow/eco_hold.tcl does it,
 #                      and the new and changed nets routed around the held trunks as in settle.
+#   TRUNK_STEP=space   on the hold step's database, or the one that TRUNK_SPACE_INPUT names: the
+#                      signal nets that the routed audit's trunk spacing rule (1b) names beside a
+#                      trunk (TRUNK_SPACE_AUDIT, the audit's report), or without it those whose
+#                      wires meet trunk metal or its double spacing, lose their wires and are
+#                      routed again around the held trunks, with the ring of the signal session
+#                      around the trunk metal near them only.
 # The earlier attempts routed the trunk nets among the signal wires, which left them too little
 # room on M6 and M7 and in the pin holes (runs/11_trunk_holes.rst). The fifth attempt
 # (runs/12_trunks_first.rst) closed M5 by obstructions: its trunk session left router markers,
@@ -36,8 +42,8 @@ set ::clock_tree_built 1
 # stopped in its third round on a scan input without an access point (DRT-1231). The sixth
 # (runs/13_trunk_spread.rst) spreads the cells first and closes M5 by the fence.
 set step $::env(TRUNK_STEP)
-if {$step ni {access trunks local signals repair settle hold}} {
-  error "trunks first: TRUNK_STEP is $step, not access, trunks, local, signals, repair, settle or hold"
+if {$step ni {access trunks local signals repair settle hold space}} {
+  error "trunks first: TRUNK_STEP is $step, not access, trunks, local, signals, repair, settle, hold or space"
 }
 set stage [expr {[info exists ::env(TRUNK_STAGE)] ? $::env(TRUNK_STAGE) : "5_first"}]
 # PIN ACCESS
@@ -55,7 +61,8 @@ if {$step eq "access"} {
 # The local step reads the hold ECO's database, or the one that TRUNK_INPUT names.
 set local_input [expr {[info exists ::env(TRUNK_INPUT)] && $::env(TRUNK_INPUT) ne "" ? $::env(TRUNK_INPUT) : "5_hold.odb"}]
 open_stage [dict get [list trunks 5_trunk_access.odb local $local_input signals ${stage}_trunks.odb \
-  repair $stage.odb settle $stage.odb hold ${stage}_settled.odb] $step]
+  repair $stage.odb settle $stage.odb hold ${stage}_settled.odb \
+  space [expr {[info exists ::env(TRUNK_SPACE_INPUT)] ? $::env(TRUNK_SPACE_INPUT) : "${stage}_hold.odb"}]] $step]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set reports $build_dir/reports
@@ -1178,6 +1185,103 @@ if {$step eq "settle"} {
   puts "Settle: $marker_count markers of the signal session name [llength $conflicts] signal nets with wires"
 }
 
+if {$step eq "space"} {
+  # The settle and hold steps route without the ring, and the audit of the hold step's database
+  # found signal wires on M6 and M7 at the single spacing from trunk metal (runs/16_settle_and_space.rst).
+  # The nets that its rule 1b lines name beside a trunk lose their wires here; trunk nets named
+  # beside another trunk stay, since every trunk is held.
+  # Without an audit report, the nets whose wires meet trunk metal or its double spacing are taken.
+  set named {}
+  if {![info exists ::env(TRUNK_SPACE_AUDIT)] || $::env(TRUNK_SPACE_AUDIT) eq ""} {
+    foreach net $conflicts { dict set named $net 1 }
+  }
+  set lines 0
+  set trunk_pairs 0
+  set text ""
+  if {[info exists ::env(TRUNK_SPACE_AUDIT)] && $::env(TRUNK_SPACE_AUDIT) ne ""} {
+  set channel [open $::env(TRUNK_SPACE_AUDIT)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*(\d+) trunk boxes on (\d+) nets break the rule$} $text -> listed_boxes listed_nets]} {
+    if {[regexp -line {^Rule 1b:} $text] && [regexp -line {^\s*\d+ trunk boxes on M6 and M7 against} $text]} {
+      error "trunks first: the audit's rule 1b passes, so the space step has nothing to route"
+    }
+    error "trunks first: no rule 1b count in $::env(TRUNK_SPACE_AUDIT)"
+  }
+  foreach line [split $text "\n"] {
+    if {![string match "*um from *" $line]} continue
+    if {![regexp {^\s*FAIL (\S+) has (M6|M7) at \(\S+ \S+\) \(\S+ \S+\), [0-9.]+ um from (\S+)$} $line -> trunk_name layer_name name]} {
+      error "trunks first: unparsed audit line: $line"
+    }
+    incr lines
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "trunks first: the audit names $name, which is no net here" }
+    if {[dict exists $trunk_set $net]} { incr trunk_pairs; continue }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      error "trunks first: the audit names $name, a supply or special net, beside a trunk"
+    }
+    dict set named $net 1
+  }
+  if {$lines != $listed_boxes} { error "trunks first: $lines rule 1b lines against a count of $listed_boxes" }
+  }
+  # With TRUNK_SPACE_MARKERS naming an earlier space step's marker report, the signal nets that its
+  # markers name lose their wires too: the second space step's database kept an M3 short between a
+  # leaf net's pin access and a trunk's via beside it, against the held trunk metal, whose net no
+  # other search names (runs/16_settle_and_space.rst).
+  if {[info exists ::env(TRUNK_SPACE_MARKERS)] && $::env(TRUNK_SPACE_MARKERS) ne ""} {
+    set channel [open $::env(TRUNK_SPACE_MARKERS)]
+    set marker_text [read $channel]
+    close $channel
+    set records [regexp -all -inline -line {^\s*srcs:.*$} $marker_text]
+    if {[llength $records] != [regexp -all -line {^\s*violation type:} $marker_text]} {
+      error "trunks first: $::env(TRUNK_SPACE_MARKERS) has markers without sources"
+    }
+    foreach record $records {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $record] {
+        if {$name in {trunk_hold trunk_ring trunk_fence}} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "trunks first: the markers name $name, which is no net here" }
+        if {[dict exists $trunk_set $net] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set named $net 1
+      }
+    }
+    puts "Space: [llength $records] markers in $::env(TRUNK_SPACE_MARKERS)"
+  }
+  set conflicts {}
+  dict for {net unused} $named {
+    if {[$net getWire] ne "NULL"} { lappend conflicts $net }
+  }
+  # The ring stands only around the trunk metal within 2 um of those nets' wires, so that wires
+  # elsewhere, which the audit passes, are not judged against it.
+  set near {}
+  foreach net $conflicts {
+    each_shape [$net getWire] {
+      foreach box [shape_boxes $shape] {
+        lassign $box layer xlo ylo xhi yhi
+        for {set bx [expr {($xlo - $bin) / $bin}]} {$bx <= ($xhi + $bin) / $bin} {incr bx} {
+          for {set by [expr {($ylo - $bin) / $bin}]} {$by <= ($yhi + $bin) / $bin} {incr by} {
+            dict set near "$bx $by" 1
+          }
+        }
+      }
+    }
+  }
+  set kept {}
+  foreach halo $halos {
+    lassign $halo layer xlo ylo xhi yhi
+    set hit 0
+    for {set bx [expr {$xlo / $bin}]} {!$hit && $bx <= $xhi / $bin} {incr bx} {
+      for {set by [expr {$ylo / $bin}]} {$by <= $yhi / $bin} {incr by} {
+        if {[dict exists $near "$bx $by"]} { set hit 1; break }
+      }
+    }
+    if {$hit} { lappend kept $halo }
+  }
+  set halos $kept
+  puts "Space: $lines rule 1b boxes in the audit, $trunk_pairs beside another trunk, [llength $conflicts]\
+ signal nets with wires to route again, [llength $halos] trunk boxes ringed"
+}
+
 # HELD TRUNKS
 proc wire_signature {net} {
   set wire [$net getWire]
@@ -1278,7 +1382,7 @@ global_route -congestion_report_file $reports/congestion_first_signals.rpt -verb
 # The route runs nine rounds: in the sixth attempt's ring run the markers stayed at 286 from the
 # sixth round to the eleventh, and the repair step (TRUNK_STEP=repair) takes the rest with the
 # ring gone and the trunk wires free.
-set drc_report $reports/${stage}_[dict get {signals signals settle settle hold hold} $step]_drc.rpt
+set drc_report $reports/${stage}_[dict get {signals signals settle settle hold hold space space} $step]_drc.rpt
 route_with_retries flow/signals_no_access.txt $drc_report {-drc_report_iter_step 5 -droute_end_iter 8}
 if {$step eq "signals"} { save_stage ${stage}_signals_routed.odb }
 
@@ -1309,4 +1413,5 @@ set channel [open $drc_report]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts "Trunks first, $step: $markers DRC markers, $unrouted signal nets with pins but no wire"
-save_stage [dict get [list signals $stage.odb settle ${stage}_settled.odb hold ${stage}_hold.odb] $step]
+save_stage [dict get [list signals $stage.odb settle ${stage}_settled.odb hold ${stage}_hold.odb \
+  space ${stage}_spaced.odb] $step]
