@@ -547,3 +547,79 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
        reach
      - 
      - ``15_local_trunks.rst``
+   * - rebuild on a new machine: make eco-hold, make finish and make signoff (sign-off on 4 cores)
+     - 2
+     - final views
+     - +21.5 (pre-repair, hold ECO)
+     - 
+     - -1.6 at FF (pre-repair)
+     - 
+     - route 15,310 to 0; hold ECO 30, 1, 0; SIGNOFF PASS, 29 checks, record 17 of 17; own
+       checks 11 passed, the audit failed
+     - 
+     - ``16_settle_and_space.rst``
+   * - make trunk-local again (8 and 12 threads)
+     - 2
+     - signal route around the trunks
+     - 
+     - 
+     - 
+     - 
+     - 100, 1,055, 1 and 324, as recorded
+     - 
+     - ``16_settle_and_space.rst``
+   * - settle step: the 146 signal nets that the 324 markers name, routed again without the ring
+       (12 threads)
+     - 2
+     - detailed route
+     - +11.5 (own extraction)
+     - 0.0
+     - -13.9 at FF
+     - 
+     - 1,239, 59, 18, 0; audit: rule 1 passes, rule 1b fails on 109 trunk boxes on 50 nets
+     - 
+     - ``16_settle_and_space.rst``
+   * - hold step: two clock buffers to SLVT, 147 hold buffers, new nets routed (12 threads)
+     - 2
+     - detailed route
+     - +11.5 (estimated)
+     - 0.0
+     - +9.7 at FF (estimated)
+     - 
+     - 276, 16, 14, 0; skew 69.2 ps at SS; audit as the settle step; sign-off stopped on 2 LVS
+       shorts and 2 pins over the slew limit
+     - 
+     - ``16_settle_and_space.rst``
+   * - space step: the 33 signal nets that the audit names beside a trunk, with the ring near
+       them (12 threads)
+     - 2
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 494, 138, 125, 9, 2, 2, 0; audit: rule 1b fails on 19 boxes between trunk pairs
+     - 
+     - ``16_settle_and_space.rst``
+   * - pin access, third and fourth local trunk sessions on 14 and 3 trunk nets (12, 8 and 8
+       threads)
+     - 2
+     - trunk route
+     - 
+     - 
+     - 
+     - 
+     - 190 to 11, and 28 to 1 (against the fence)
+     - 
+     - ``16_settle_and_space.rst``
+   * - second, third and fourth space steps (12 threads), slew ECO, final views
+     - 2
+     - final views
+     - +10.9 (own extraction)
+     - 
+     - +5.3 at FF (own extraction)
+     - 
+     - 267 to 5 with 5 nets unrouted; 5 to 1 (an M3 short); 10, 0; audit passes; sign-off fails
+       routing (174 items) and drc (49 markers in 4 rules); skew 70.1 ps at SS
+     - 
+     - ``16_settle_and_space.rst``
