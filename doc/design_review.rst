@@ -208,7 +208,13 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        shapes on 3 nets, and a second pass on those 3 left none, but the
        signal route around the new trunks ended at 1,055
        markers and its repair stalled at 85, with 83.9 ps of skew at SS
-       (``15_local_trunks.rst``). The rule stays open after eight attempts.
+       (``15_local_trunks.rst``). Routing the nets that those markers name
+       again without the ring, a hold step, spacing steps with the ring near
+       the nets beside a trunk only and two more local trunk sessions gave a
+       database that passes the routed audit and LVS with no router marker,
+       but sign-off's routing and DRC checks find 174 items and 49 markers
+       below M6 beside the trunks' pin access (``16_settle_and_space.rst``).
+       The rule stays open after nine attempts.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
        the 750 windows, after the M7 supply strap ends were extended
        (``build/signoff/twite_ldc_r4``, and again in ``build/signoff/twite_ldc_r5``).

@@ -433,7 +433,18 @@ and its new trunks put the skew at SS at 95.6 ps and hold at FF 25.7 ps short (r
 with the compliant trunks held and the signal wires set aside (``make trunk-local``), left 11
 offending shapes on 3 nets, and a second pass on those 3 left none, but the signal route around the new trunks and the repair after it
 stalled at 1,055 and 85 markers, and the skew at SS rose to 83.9 ps (run record
-``15_local_trunks.rst``). The final views therefore keep the hold ECO's database.
+``15_local_trunks.rst``). Routing the signal nets that those markers name again without the ring
+(``make trunk-settle``) cleared every marker, and the hold step after it, with two clock buffers
+swapped to SLVT, brought the skew at SS to 69.2 ps; but without the ring the router placed signal
+wires on the track next to a trunk. ``make trunk-space`` routes those nets again with the ring
+around the nearby trunk metal only, routes again in two more local sessions the trunk nets that
+stand too near each other or that the first session's markers name (an M5 short with VSS and an
+M6 short between two trunk nets, which the sessions that hold the trunks could not report), and
+swaps the driver of the one net over the slew limit to SLVT (``flow/eco_slew.tcl``). Its last
+database routes with no router marker and passes the routed audit and sign-off's LVS, but
+sign-off's routing and DRC checks find 174 spacing items and 49 markers below M6 between the
+trunks' pin access and their neighbours, which the router does not judge against held metal (run
+record ``16_settle_and_space.rst``). The final views therefore keep the hold ECO's database.
 
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire

@@ -28,7 +28,11 @@ for the first time routed the signal nets around the held trunks to a database, 
 skew over the limit and hold misses (`runs/14_same_net_cuts.rst`). An eighth routed again, on the hold ECO's
 database itself, only the 287 trunk nets that break the rule, and a second pass the 3 nets left, after which
 the trunk rule passes on the trunk route; but the signal nets routed again around the new trunks did not reach a
-clean route, and the skew rose over the limit (`runs/15_local_trunks.rst`). The block
+clean route, and the skew rose over the limit (`runs/15_local_trunks.rst`). A ninth (`make trunk-settle` and `make
+trunk-space`) routed those signal nets again without the ring, repaired hold, routed the nets beside a trunk
+again with the ring near them only and the trunk pairs apart, and gave a database that passes the routed audit
+and LVS with no router marker, but sign-off's routing and DRC checks fail on spacing below M6 beside the
+trunks' pin access (`runs/16_settle_and_space.rst`). The block
 therefore does not meet every requirement, and the rule stands in
 `signoff/pending` with the figure of the final database.
 
@@ -46,8 +50,10 @@ the final views). The audit's trunk
 spacing rule (1b) was added at commit `57c0484` and ran on the same database. On a new machine, `make finish` at commit `b0e5b39` rebuilt
 the final database from an empty build folder, and its router logs give the same markers after each pass as
 the recorded runs (route 15,310, 1,630, 644, 6, 1, 1 and 0; hold ECO 30, 1 and 0) and its hold ECO read the same
-timing before repair (setup +21.5 ps at SS, hold -1.6 ps at FF); sign-off and the own checks were not run again
-on that rebuild.
+timing before repair (setup +21.5 ps at SS, hold -1.6 ps at FF); on a second new machine, `make eco-hold` at commit `0b905d8` gave the same
+markers again, and `make signoff SIGNOFF_JOBS=4` on its final database ended with SIGNOFF PASS (29 checks,
+`record` 17 of 17 against `runs/signoff.csv`) and the own checks with 11 passed and the audit failed
+(`runs/16_settle_and_space.rst`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -85,7 +91,14 @@ slew repair, the hold ECO, fill, the final views and the GDS, all from `make fin
 the flow, the sign-off command and the project's own checks. In sign-off every check passes in both modes at every corner.
 
 Open, in `signoff/pending` and `runs/`:
-- The trunk rule: 2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
+- The trunk rule. The ninth attempt (`runs/16_settle_and_space.rst`) reached a database that passes the routed
+  audit, both trunk rules, and sign-off's LVS, with no router marker, 70.1 ps of skew at SS and every slack and
+  slew group passing, but sign-off fails its `routing` check (174 items: corner spacing, end-of-line keep-out
+  and spacing, metal spacing on M2 to M5, all beside clock nets) and its `drc` check (49 markers in 4 rules).
+  The router did not judge those rules against the trunk metal that it held as fixed special wires. Not tried:
+  a repair that routes the nets of those items again with the trunk nets ordinary. The final views keep the
+  hold ECO's database. On that database:
+  2,151 shapes of trunk nets lie below M6 away from their pins, on 281 of the 1,102 trunk nets,
   25 of them longer than 20 um. The root net from the `clk` pin runs north on M5. The audit also lists 8 former
   leaf drivers whose registers the ECO moved to other leaves, so that they drive nothing and have no wires.
   Eight attempts missed the rule: global routing with the clock nets held to M6 and M7; rerouting the offending
@@ -148,9 +161,8 @@ Open, in `signoff/pending` and `runs/`:
   taken further. With the latest register's balance buffer and its leaf buffer in SLVT, a probe read 70.2 ps of
   skew at SS. `make trunk-local` now runs both local and signal sessions with the pin access between them, and
   `make trunk-settle` adds a settle route of the nets that the markers name, without the ring, and a hold step
-  with those two swaps; neither of the new steps has been run. Not tried: a
-  repair that routes only the nets that its markers name, with the trunk metal held, beyond that settle step; keeping signal wires from the
-  held trunk metal below M6 by the end-of-line keep-out too; a hold repair after the route; other ways to keep a
+  with those two swaps; both ran in the ninth attempt, above. Not tried: keeping signal wires from the
+  held trunk metal below M6 by the end-of-line keep-out too; other ways to keep a
   second V5 out of a window; keeping the cells on trunk nets apart at the clock stage's own legalization; and
   routing the trunks first within the main flow, ahead of the signal route and the ECOs. The double spacing,
   which global routing reports as dropped on some nets (GRT-0273), holds in the detailed route: the audit's
@@ -188,14 +200,17 @@ four-state reset simulation, the scan shift simulation, the routed audit, the fl
 with its bad-input run that must fail. A whole run takes hours, mostly gate simulation and DRC. Other targets:
 `make synth`, `floorplan`, `place`, `cts-tree`, `cts-balance`, `cts`, `grt`, `route`, `eco`, `extract-eco`,
 `eco-hold`, `finish`, `trunk-spread`, `trunk-access`, `trunk`, `trunks-first`, `trunk-local`, `trunk-settle`,
-`trunk-local-repair`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
+`trunk-space`, `trunk-local-repair`, `audit`, `xprop`, `scan-shift`. `make finish` routes, runs the ECO on its own
 extraction of the routed database, then the hold ECO on the extraction of the ECO's routing, and writes the final
 views from the hold ECO's database. `make trunk` routes again, in passes, the trunk nets that break the trunk
 rule on the hold ECO's database with `TRUNK_SOURCE=5_hold.odb` (`runs/11_trunk_holes.rst`); `make finish ROUTED_DB=build/flow/5_trunk.odb`
 takes its database instead. `make trunks-first` spreads the cells on trunk nets (`make trunk-spread`), routes every
 trunk net first with the signal wires set aside, then the signal nets that meet the new trunks, then a repair of
 the last markers with every net free (`runs/12_trunks_first.rst` to `runs/14_same_net_cuts.rst`);
-`ROUTED_DB=build/flow/5_first_repair.odb` takes its database. A stage runs again when the content of its inputs
+`ROUTED_DB=build/flow/5_first_repair.odb` takes its database. `make trunk-space` follows `make trunk-local` and
+`make trunk-settle` with the space steps, two more local trunk sessions and the slew ECO (`flow/eco_slew.tcl`);
+`ROUTED_DB=build/flow/5_local6_spaced_slew.odb` takes its database (`runs/16_settle_and_space.rst`; in that run
+the stages after `make trunk-settle` and the final views were run by hand with the recipes' commands). A stage runs again when the content of its inputs
 changes.
 
 | Folder | Contents |
