@@ -1,6 +1,6 @@
 # CLOCK TREE, ROUTING, ECO, FINISHING AND AUDIT
 
-ROUTED_DB ?= $(FLOW_BUILD)/5_hold.odb
+ROUTED_DB ?= $(FLOW_BUILD)/5_local7_fixed_slew.odb
 PADDING_LIST ?= $(FLOW_BUILD)/padding_masters.txt
 AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 
@@ -9,7 +9,7 @@ AUDIT_DEFECTS := $(FLOW_BUILD)/audit_defects
 ROUTE_CORES := 14
 OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD))
 
-.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first trunk-local trunk-settle trunk-space \
+.PHONY: cts-tree cts-balance cts grt route extract trunk-spread trunk-access trunk trunks-first trunk-local trunk-settle trunk-space trunk-fixed \
   trunk-local-repair eco extract-eco \
   eco-hold finish \
   audit audit-defects
@@ -251,6 +251,26 @@ trunk-space: trunk-settle
 	  SLEW_STAGE=5_local6_spaced $(subst -threads $(NUM_CORES),-threads 2,$(OPENROAD)) flow/eco_slew.tcl 2>&1 \
 	    | tee $(LOG_DIR)/5_local6_slew.log)
 
+# The fixed trunk repair reads the space steps' database with every trunk net an ordinary net whose
+# wire is FIXED, and routes again the nets that the router's own check names beside them, which
+# keep their wires and get guides (runs/17_fixed_trunks.rst). Its database is audited, extracted
+# and given the slew ECO.
+trunk-fixed: trunk-space
+	$(call stage,$(FLOW_BUILD)/5_local7_fixed.stamp, \
+	  $(FLOW_BUILD)/5_local6_spaced_slew.odb $(COMMON) flow/trunk_fixed.tcl flow/clock_common.tcl,, \
+	  FIXED_INPUT=5_local6_spaced_slew.odb FIXED_OUTPUT=5_local7_fixed.odb FIXED_ITERATIONS=12 \
+	    $(OPENROAD_LOCAL_SIGNALS) flow/trunk_fixed.tcl 2>&1 | tee $(LOG_DIR)/5_local7_fixed.log)
+	$(call stage,$(FLOW_BUILD)/5_local7_fixed_audit.stamp, \
+	  $(FLOW_BUILD)/5_local7_fixed.odb $(PADDING_LIST) tests/audit_rules.tcl,, \
+	  $(call AUDIT_STAGE,5_local7_fixed))
+	$(call stage,$(FLOW_BUILD)/5_local7_fixed_extract.stamp, \
+	  $(FLOW_BUILD)/5_local7_fixed.odb $(COMMON) flow/extract.tcl,, \
+	  EXTRACT_STAGE=5_local7_fixed $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/5_local7_fixed_extract.log)
+	$(call stage,$(FLOW_BUILD)/5_local7_fixed_slew.stamp, \
+	  $(FLOW_BUILD)/5_local7_fixed.odb $(FLOW_BUILD)/5_local7_fixed.spef $(COMMON) flow/eco_slew.tcl,, \
+	  SLEW_STAGE=5_local7_fixed $(subst -threads $(NUM_CORES),-threads 2,$(OPENROAD)) flow/eco_slew.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_local7_slew.log)
+
 # The repair step routes the whole die with every net free. On the first signal session's
 # database it came down to 85 markers, and on the second's it had 183 after its first round; both
 # runs were stopped (runs/15_local_trunks.rst).
@@ -260,9 +280,10 @@ trunk-local-repair: trunk-local
 	  TRUNK_STEP=repair TRUNK_STAGE=5_local2 $(OPENROAD_ROUTE) flow/trunk_first.tcl 2>&1 \
 	    | tee $(LOG_DIR)/5_local2_repair.log)
 
-# The final views come from the hold ECO's database, or from another routed database named by
-# ROUTED_DB, such as build/flow/5_trunk.odb.
-ROUTED_STAGE = $(if $(filter %5_local6_spaced_slew.odb %5_local6_spaced.odb,$(ROUTED_DB)),trunk-space,$(if $(filter %5_local2_hold.odb %5_local2_settled.odb,$(ROUTED_DB)),trunk-settle,$(if $(filter %5_local2_repair.odb,$(ROUTED_DB)),trunk-local-repair,$(if $(filter %5_local.odb %5_local2.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route))))))))
+# The final views come from the fixed trunk repair's database after its slew ECO, which meets the
+# trunk rule (runs/17_fixed_trunks.rst), or from another routed database named by ROUTED_DB, such
+# as build/flow/5_hold.odb, the hold ECO's database, which the final views kept up to run 16.
+ROUTED_STAGE = $(if $(filter %5_local7_fixed_slew.odb %5_local7_fixed.odb,$(ROUTED_DB)),trunk-fixed,$(if $(filter %5_local6_spaced_slew.odb %5_local6_spaced.odb,$(ROUTED_DB)),trunk-space,$(if $(filter %5_local2_hold.odb %5_local2_settled.odb,$(ROUTED_DB)),trunk-settle,$(if $(filter %5_local2_repair.odb,$(ROUTED_DB)),trunk-local-repair,$(if $(filter %5_local.odb %5_local2.odb,$(ROUTED_DB)),trunk-local,$(if $(filter %5_first.odb %5_first_repair.odb,$(ROUTED_DB)),trunks-first,$(if $(filter %5_trunk.odb,$(ROUTED_DB)),trunk,$(if $(filter %5_hold.odb,$(ROUTED_DB)),eco-hold,$(if $(filter %5_eco.odb,$(ROUTED_DB)),eco,route)))))))))
 
 finish: $(ROUTED_STAGE)
 	$(call stage,$(FLOW_BUILD)/6_final.stamp, \
