@@ -623,3 +623,15 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
        routing (174 items) and drc (49 markers in 4 rules); skew 70.1 ps at SS
      - 
      - ``16_settle_and_space.rst``
+   * - fixed trunk repair (12 threads): trunk nets FIXED, the nets beside them routed again; slew
+       ECO, final views, whole sign-off
+     - 2
+     - final views
+     - +10.4 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 
+     - router 97, 97, 97, 25, 25, 0; its check 344 to 170, none of sign-off's pairs left; audit
+       passes; SIGNOFF PASS (routing and drc among the 28)
+     - 10,222
+     - ``17_fixed_trunks.rst``
