@@ -169,10 +169,11 @@ named as in the bench run list, and flow runs by the check that covers the findi
 Runs of the budget findings
 ---------------------------
 
-The third pass (run record ``09_routed_clock_repair.rst``, sign-off out folder
-``build/signoff/twite_ldc_r4``) gave these figures for the findings that a flow run
-covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
-``08_clock_balance.rst``.
+The fixed trunk repair (run record ``17_fixed_trunks.rst``, sign-off out folder
+``build/signoff/twite_ldc_fixed``), whose database gives the final views, gave these
+figures for the findings that a flow run covers. The third pass's figures, on the hold
+ECO's database, are in ``09_routed_clock_repair.rst``, and the earlier passes' in
+``07_first_signoff.rst`` and ``08_clock_balance.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +215,28 @@ covers. The earlier passes' figures are in ``07_first_signoff.rst`` and
        database that passes the routed audit and LVS with no router marker,
        but sign-off's routing and DRC checks find 174 items and 49 markers
        below M6 beside the trunks' pin access (``16_settle_and_space.rst``).
-       The rule stays open after nine attempts.
+       The tenth attempt keeps the trunk nets ordinary with FIXED wires and
+       routes again the nets beside them: its database, now the final one,
+       passes the routed audit (every trunk net on M6 and M7 apart from its
+       pin access, 19,611 trunk boxes at the double spacing, all 7,686 M7
+       trunk segments on track index 2) and the whole sign-off, routing and
+       DRC among it (``17_fixed_trunks.rst``). The rule is met.
        The kit's deck finds nothing beyond a stock block's classes on 150 of
-       the 750 windows, after the M7 supply strap ends were extended
-       (``build/signoff/twite_ldc_r4``, and again in ``build/signoff/twite_ldc_r5``).
+       the 750 windows of the final database, and on another 150 drawn with
+       ``--seed 2`` (``build/signoff/twite_ldc_fixed``,
+       ``build/signoff_drc_seed2``).
    * - B2
      - SS timing in sign-off
-     - Setup WNS +21.5 ps in func at SS, +97.9 ps at TT, +140.9 ps at FF.
+     - Setup WNS +10.4 ps in func at SS, +154.9 ps at TT, +199.8 ps at FF.
    * - B3
      - FF hold and the cell count after hold repair
-     - Hold +8.3 ps at FF, +15.9 ps at TT and +25.6 ps at SS. 62,687 standard
-       cells (taps, fill and decap aside). The final netlist has 10,452
-       instances named as hold buffers, where the repair logs report 9,295 from
-       the clock stage, 821 from global route, 309 from the ECO and 20 from the
-       hold ECO. The 7 more were not traced.
+     - Hold +5.3 ps at FF, +14.7 ps at TT and +14.8 ps at SS. 62,875 standard
+       cells (taps, fill and decap aside). The final netlist has 10,653
+       instances named as hold buffers: 10,452 from the main flow, where the
+       repair logs report 9,295 from the clock stage, 821 from global route,
+       309 from the ECO and 20 from the hold ECO (7 more not traced), and 201
+       from the hold step of the trunk route, whose log reports 147 (54 more
+       not traced).
    * - B4
      - Shift-mode hold at FF in sign-off
-     - +8.3 ps at FF, as in func; shift setup +402.2 ps at SS.
+     - +5.3 ps at FF, as in func; shift setup +403.3 ps at SS.

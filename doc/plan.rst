@@ -444,7 +444,12 @@ swaps the driver of the one net over the slew limit to SLVT (``flow/eco_slew.tcl
 database routes with no router marker and passes the routed audit and sign-off's LVS, but
 sign-off's routing and DRC checks find 174 spacing items and 49 markers below M6 between the
 trunks' pin access and their neighbours, which the router does not judge against held metal (run
-record ``16_settle_and_space.rst``). The final views therefore keep the hold ECO's database.
+record ``16_settle_and_space.rst``). ``make trunk-fixed`` (``flow/trunk_fixed.tcl``) then keeps
+every trunk net an ordinary net, with its pins, whose wire is FIXED, so that the router judges
+every rule against it but does not route it again, and routes again the nets that the router's
+own check names beside the trunks, with guides and their wires kept. Its database passes the
+routed audit and the whole sign-off (run record ``17_fixed_trunks.rst``), and the final views
+come from it.
 
 Clock wires above the leaf level stay at minimum width (0.032 um) with double
 spacing, because M6 and M7 accept only 0.032, 0.16 and 0.288 um and a 0.16 um wire
