@@ -105,11 +105,14 @@ Open, in `runs/` (`signoff/pending` lists nothing):
   no change at the ports. Neither change is visible at the ports within what `doc/interface.rst` specifies, which
   leaves the stall length and first-output latency open, so no test from the specification can catch them, and
   none was added.
-- Hold repair adds 10,452 buffers, most of them on scan inputs, where the direct path from a neighbour's output
+- Hold repair adds 10,653 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
-- Five of the eight bank clock pins hang on a buffer of their own rather than on a leaf of their S1 registers,
-  after the balance chains and the slew repair; their arrivals lie 84 ps before to 68 ps after the mean of those
-  registers at SS (`tests/check_targets.tcl`, notes `macro_clocks`). Sign-off's slack passes with them.
+- The plan's clock structure asks that each macro's clock pin hang on the leaf buffer that drives its own S1
+  and write registers. Five of the eight bank clock pins (banks 1, 4, 5, 6 and 7) hang on a buffer of their own
+  instead, after the balance chains and the slew repair, and each of those banks has its S1 registers on two
+  leaves; their arrivals lie 74 ps before to 85 ps after the mean of those registers at SS (`tests/check_targets.tcl`,
+  notes `macro_clocks`, on the final database). Sign-off's slack passes with them. Meeting it needs the S1
+  registers of each bank on one leaf at the clock stage, and the stages after it run again; that was not tried.
 
 ## Building and testing
 
