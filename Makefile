@@ -6,6 +6,10 @@ NUM_CORES := 8
 VERTICAL_TAPS ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC ?= flow/twite_ldc_flow.sdc
+# BANK_LEAVES=1 is a trial (runs/19_bank_leaves.rst): each bank's S1 registers move beside its
+# address and clock pins after global placement, and the macro and its s1_ce get a leaf of their
+# own. The signed-off flow runs without it.
+BANK_LEAVES ?= 0
 
 SYNTH_DIR := build/synth
 FLOW_BUILD := build/flow
@@ -49,7 +53,7 @@ define stage
 	fi
 endef
 
-OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) \
+OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) BANK_LEAVES=$(BANK_LEAVES) \
   FLOW_NETLIST=$(NETLIST) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 COMMON := flow/setup.tcl $(FLOW_SDC)
@@ -82,7 +86,7 @@ pdn: macros
 global-place: pdn
 	$(call stage,$(FLOW_BUILD)/3_gpl.stamp, \
 	  $(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/rule_padding.tcl \
-	  flow/scan_stitch.tcl,, \
+	  flow/scan_stitch.tcl flow/bank_moves.tcl,$(BANK_LEAVES), \
 	  $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_gpl.log)
 
 place: global-place

@@ -19,7 +19,7 @@ OPENROAD_ROUTE := $(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENRO
 cts-tree: place
 	$(call stage,$(FLOW_BUILD)/4_1_tree.stamp, \
 	  $(FLOW_BUILD)/3_place.odb $(PADDING_LIST) $(COMMON) flow/cts.tcl flow/clock_common.tcl \
-	  flow/clock_balance.tcl,, \
+	  flow/clock_balance.tcl flow/cts_bank_leaves.tcl,$(BANK_LEAVES), \
 	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_1_tree.log)
 
 cts-balance: cts-tree

@@ -128,6 +128,13 @@ dict for {iterm root} $macro_clocks {
     [$macro getName] [$leaf getName] $basis [expr {$distance / double($dbu)}]]
 }
 
+# BANK LEAVES
+# A trial, with BANK_LEAVES=1 (runs/19_bank_leaves.rst): each bank macro and its s1_ce register
+# get a leaf of their own.
+if {[info exists ::env(BANK_LEAVES)] && $::env(BANK_LEAVES)} {
+  source flow/cts_bank_leaves.tcl
+}
+
 # LEAF SLEW
 # Sign-off holds clock pins to 60 ps of slew at the typical corner, which the tree misses where
 # a leaf reaches pins far from its driver, most of all at macros hung on a distant leaf. Clock

@@ -25,6 +25,13 @@ source flow/rule_padding.tcl
 # markers on M2 and M3.
 global_placement -timing_driven -density 0.45
 
+# BANK CORNERS
+# A trial, with BANK_LEAVES=1 (runs/19_bank_leaves.rst).
+if {[info exists ::env(BANK_LEAVES)] && $::env(BANK_LEAVES)} {
+  set block [ord::get_db_block]
+  source flow/bank_moves.tcl
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

@@ -1,0 +1,153 @@
+Bank leaves (trial at the clock tree)
+=====================================
+
+The plan's clock structure hangs each macro's clock pin on the leaf buffer that drives its own S1
+registers. On the signed-off database five of the eight bank clock pins hang on a buffer of their
+own instead, 74 ps before to 85 ps after the mean arrival of their S1 and write registers at SS
+(``17_fixed_trunks.rst``). This trial looks for the cause and judges a fix at the clock tree, the
+stage that sets it; it does not run the routing and sign-off stages after the tree. It ran beside
+the rebuild of ``18_make_rebuild.rst``, in a build folder of its own, from that rebuild's
+``2_pdn.odb`` and ``3_gpl.odb``, on 4 threads, with ``flow/global_place.tcl``, ``flow/place.tcl``,
+``flow/cts.tcl``, ``flow/cts_balance.tcl``, ``flow/cts_repair.tcl`` and ``flow/global_route.tcl``
+run by hand. Global placement gave the same result on 4 threads as on the rebuild's 8 (the same
+HPWL of 354,310 um at its last iteration). The code of the last attempt is committed behind
+``BANK_LEAVES=1`` (``flow/bank_moves.tcl``, ``flow/cts_bank_leaves.tcl``); the signed-off flow runs
+without it. All figures below are the flow's own, from placement parasitics at the clock stages,
+not sign-off's.
+
+Cause
+-----
+
+The banks' address, enable, write enable and clock pins all stand at the north end of the
+macro's pin edge (``addr_in`` 79.4 to 80.5 um, ``we_in``, ``ce_in`` and ``clk`` 83.4 to 83.7 um
+of its 84 um height). On the rebuild's tree database (``4_1_tree.odb``), each bank's ten S1
+registers (``s1_ce``, ``s1_we``, ``s1_addr``) and its S1 clock gate stood:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - S1 registers from the clock pin
+     - Clock pin
+   * - 0 to 3 (row S)
+     - 2 to 15 um
+     - on a leaf with ``s1_ce`` or the S1 gate (0, 2, 3); on a buffer of its own (1)
+   * - 4 to 7 (row N)
+     - 93 to 173 um
+     - on a buffer of its own, 110 ps after its S1 registers at SS (banks 6, 7)
+
+Row N stands flush with the core's north edge, so the pin corner of its banks faces the edge,
+and the placer put their S1 registers with the logic that drives them, in the spine and the
+south band. No leaf can reach both. The tree stage hangs a macro on its input registers' leaf
+only where that leaf's driver lies within 20 um, and the leaf slew repair then gives a far macro
+a buffer of its own. The S1 registers also sit on two leaves by construction: ``s1_ce`` on the
+free clock and ``s1_we`` and ``s1_addr`` behind the bank's S1 clock gate, so a macro can share a
+net with ``s1_ce`` and the gate's clock input, never with the gated registers.
+
+Attempts
+--------
+
+Each attempt ran global placement (or took the rebuild's), placement, and the three clock
+stages. The base is the rebuild's own run of the same stages.
+
+1. Fences in global placement, one a pair channel (28 x 12 um at the pin end, both banks' S1
+   registers and gates, ``odb::dbRegion_create``, EXCLUSIVE). Placement HPWL after legalisation
+   438,445 um against 393,720 (+11.4%); after the tree, the S1 registers of banks 3, 4 and 7
+   stood 28 to 36 um from their pin, across the channel. In this attempt and the next, the tree
+   stage chose a macro's input-register leaf by its register nearest the pin rather than by its
+   driver.
+2. Fences a bank (13 x 12 um on the bank's side of the channel): HPWL 424,932 um (+7.9%); the
+   S1 registers stood 7 to 24 um from the pin, and six macros joined the leaf of their ``s1_ce``;
+   banks 4 and 7, with theirs 23 and 24 um away, beyond the 20 um reach, did not.
+   The placement's worst func slack was +3.1 ps against +10.0. The fences cost wire length well
+   beyond the 88 cells they hold and were dropped.
+3. Corner moves (``flow/bank_moves.tcl``): the rebuild's global placement is kept, and each bank's
+   S1 registers and S1 gate move to the channel corner beside its pins before the scan chains
+   are stitched; legalisation spreads them. HPWL 404,402 um (+2.7%), worst func slack +5.6 ps,
+   scan chains 1424 to 1425 and 1616, as before (``tests/check_floorplan.tcl`` passes 11 of 11 on
+   this placement). At the tree (``flow/cts_bank_leaves.tcl``), each macro whose ungated input
+   registers lie within 15 um of its clock pin gets a BUFx8 leaf of its own beside them, for the
+   macro and those registers (each bank's ``s1_ce``), fed from the net above the leaf of the
+   nearest of them:
+
+   a. With the clock gates of nearby gated registers on the bank leaf too, the write data gate
+      (256 registers, three buffer levels below it) came on bank 0's leaf and its registers
+      reached 659 ps at SS against 455 ps in the base.
+   b. With only local gates, the S1 gates' registers, two buffer levels below them, reached
+      584 ps. Clock gates stay where the tree builder put them from here on.
+   c. With ``s1_ce`` alone: the four north bank leaves hung on one net above them, which then
+      reached 120 um further and slowed every leaf under it; its ``s1_ce`` registers came last in
+      the tree, at 517 ps, and the balanced skew was 87.2 ps at SS.
+   d. The bank leaves of one upper net on a feed buffer of its own beside that net's driver, fed
+      from the same net (a copy of the driver, BUFx12f): the bank leaves still came 25 to 30 ps
+      after the balance target; skew 81.7 ps.
+   e. The feed a BUFx16f and the bank leaves BUFx12f: the attempt committed behind
+      ``BANK_LEAVES=1``.
+
+Result of the last attempt
+--------------------------
+
+Clock stages (``4_cts.log`` of the trial; the base from ``build/flow/logs/4_cts.log`` of the
+rebuild)::
+
+  Bank leaves: 8
+  Clock balance: clk skew 155.3 ps at the slow corner (354.5 to 509.8 ps), 11396 registers on 1397 leaves, target 486.8 ps
+  Timing after repair
+    slow  setup WNS      8.5 ps  TNS        0.0 ps  hold WNS      5.6 ps
+    fast  setup WNS    134.8 ps  TNS        0.0 ps  hold WNS    -20.9 ps
+  Clock clk      slow  11396 registers  latency  430.2 to  509.8 ps  skew   79.6 ps
+  Clock clk      fast  11396 registers  latency  254.6 to  312.1 ps  skew   57.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after the clock stages
+     - Base (rebuild)
+     - Trial
+   * - Placement HPWL after legalisation
+     - 393,720 um
+     - 404,402 um
+   * - ``clk`` skew at the registers, SS / FF
+     - 74.1 / 57.4 ps
+     - 79.6 / 57.5 ps
+   * - Setup WNS at SS after repair
+     - +3.3 ps
+     - +8.5 ps
+   * - Hold WNS at FF after repair (hold is repaired after routing)
+     - -13.5 ps
+     - -20.9 ps
+   * - Bank clock pins on a leaf of their S1 registers
+     - 3 of 8 (tree stage)
+     - 8 of 8
+
+``tests/check_targets.tcl`` on the trial's ``4_cts.odb`` (placement estimate), notes
+``macro_clocks``::
+
+  bank 0: slow 419.8 ps against 476.4 ps (-56.6), ... on a leaf of its S1 registers
+  bank 1: slow 494.7 ps against 476.2 ps (+18.5), ... on a leaf of its S1 registers
+  bank 2: slow 484.5 ps against 475.1 ps (+9.4), ... on a leaf of its S1 registers
+  bank 3: slow 480.8 ps against 475.2 ps (+5.6), ... on a leaf of its S1 registers
+  bank 4: slow 511.4 ps against 475.5 ps (+35.9), ... on a leaf of its S1 registers
+  bank 5: slow 510.0 ps against 475.5 ps (+34.5), ... on a leaf of its S1 registers
+  bank 6: slow 506.3 ps against 475.4 ps (+30.9), ... on a leaf of its S1 registers
+  bank 7: slow 505.4 ps against 475.4 ps (+30.0), ... on a leaf of its S1 registers
+
+The mean includes the 256 write data registers behind their own gate; against its own ``s1_ce``
+each macro lies within a few picoseconds, since they share the net.
+
+Open
+----
+
+- The trial's skew of 79.6 ps at SS leaves 0.4 ps to the 80 ps target at the clock stage; in the
+  signed-off flow the routed clock repair took the base from 74.1 ps to 70.1 ps, but that was not
+  run here. The latest registers of the trial are ``u_input_decoder.config_beat`` on a tree that
+  differs from the base's, and the north bank leaves, at about 506 to 511 ps.
+- The stages after the tree (routing, ECOs, the trunk stages and sign-off) have not run with
+  ``BANK_LEAVES=1``; the trunk stages' pin lists (``flow/signals_no_access.txt``,
+  ``flow/repair_no_access.txt``) name pins of the signed-off database, and a new placement may
+  stop the router on others.
+- The routed clock slew repair (``flow/eco_clock.tcl``) may move a slow register to another leaf
+  of its gate; on a bank leaf that would part ``s1_ce`` from its macro. Bank leaves hold three
+  pins within 15 um, so it was not expected to act there, but it was not run.
+- The mesh macros' clock pins still hang on the nearest leaf of their clock: their input
+  registers lie more than 15 um from their pins.
