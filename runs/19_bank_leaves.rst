@@ -7,7 +7,7 @@ own instead, 74 ps before to 85 ps after the mean arrival of their S1 and write 
 (``17_fixed_trunks.rst``). This trial looks for the cause and judges a fix at the clock tree, the
 stage that sets it; it does not run the routing and sign-off stages after the tree. It ran beside
 the rebuild of ``18_make_rebuild.rst``, in a build folder of its own, from that rebuild's
-``2_pdn.odb`` and ``3_gpl.odb``, on 4 threads, with ``flow/global_place.tcl``, ``flow/place.tcl``,
+``2_pdn.odb``, on 4 threads, with ``flow/global_place.tcl``, ``flow/place.tcl``,
 ``flow/cts.tcl``, ``flow/cts_balance.tcl``, ``flow/cts_repair.tcl`` and ``flow/global_route.tcl``
 run by hand. Global placement gave the same result on 4 threads as on the rebuild's 8 (the same
 HPWL of 354,310 um at its last iteration). The code of the last attempt is committed behind
@@ -47,8 +47,8 @@ net with ``s1_ce`` and the gate's clock input, never with the gated registers.
 Attempts
 --------
 
-Each attempt ran global placement (or took the rebuild's), placement, and the three clock
-stages. The base is the rebuild's own run of the same stages.
+Each attempt ran global placement, placement and the three clock stages. The base is the
+rebuild's own run of the same stages.
 
 1. Fences in global placement, one a pair channel (28 x 12 um at the pin end, both banks' S1
    registers and gates, ``odb::dbRegion_create``, EXCLUSIVE). Placement HPWL after legalisation
@@ -61,14 +61,14 @@ stages. The base is the rebuild's own run of the same stages.
    banks 4 and 7, with theirs 23 and 24 um away, beyond the 20 um reach, did not.
    The placement's worst func slack was +3.1 ps against +10.0. The fences cost wire length well
    beyond the 88 cells they hold and were dropped.
-3. Corner moves (``flow/bank_moves.tcl``): the rebuild's global placement is kept, and each bank's
-   S1 registers and S1 gate move to the channel corner beside its pins before the scan chains
-   are stitched; legalisation spreads them. HPWL 404,402 um (+2.7%), worst func slack +5.6 ps,
-   scan chains 1424 to 1425 and 1616, as before (``tests/check_floorplan.tcl`` passes 11 of 11 on
-   this placement). At the tree (``flow/cts_bank_leaves.tcl``), each macro whose ungated input
-   registers lie within 15 um of its clock pin gets a BUFx8 leaf of its own beside them, for the
-   macro and those registers (each bank's ``s1_ce``), fed from the net above the leaf of the
-   nearest of them:
+3. Corner moves (``flow/bank_moves.tcl``): global placement runs as in the signed-off flow,
+   and each bank's S1 registers and S1 gate move to the channel corner beside its pins before
+   the scan chains are stitched; legalisation spreads them. HPWL 404,402 um (+2.7%), worst
+   func slack +5.6 ps, scan chains 1424 to 1425 and 1616, as before (``tests/check_floorplan.tcl``
+   passes 11 of 11 on this placement). At the tree (``flow/cts_bank_leaves.tcl``), each macro
+   whose ungated input registers lie within 15 um of its clock pin gets a leaf of its own
+   beside them (a BUFx8 in attempts a to d), for the macro and those registers (each bank's
+   ``s1_ce``), fed from the net above the leaf of the nearest of them:
 
    a. With the clock gates of nearby gated registers on the bank leaf too, the write data gate
       (256 registers, three buffer levels below it) came on bank 0's leaf and its registers
@@ -76,10 +76,10 @@ stages. The base is the rebuild's own run of the same stages.
    b. With only local gates, the S1 gates' registers, two buffer levels below them, reached
       584 ps. Clock gates stay where the tree builder put them from here on.
    c. With ``s1_ce`` alone: the four north bank leaves hung on one net above them, which then
-      reached 120 um further and slowed every leaf under it; its ``s1_ce`` registers came last in
+      spanned the 120 um of bank row N and slowed every leaf under it; its ``s1_ce`` registers came last in
       the tree, at 517 ps, and the balanced skew was 87.2 ps at SS.
    d. The bank leaves of one upper net on a feed buffer of its own beside that net's driver, fed
-      from the same net (a copy of the driver, BUFx12f): the bank leaves still came 25 to 30 ps
+      from the same net (a copy of the driver, BUFx12f): the bank leaves still came 23 to 32 ps
       after the balance target; skew 81.7 ps.
    e. The feed a BUFx16f and the bank leaves BUFx12f: the attempt committed behind
       ``BANK_LEAVES=1``.
@@ -87,8 +87,8 @@ stages. The base is the rebuild's own run of the same stages.
 Result of the last attempt
 --------------------------
 
-Clock stages (``4_cts.log`` of the trial; the base from ``build/flow/logs/4_cts.log`` of the
-rebuild)::
+Clock stages (the trial's logs of ``flow/cts.tcl``, ``flow/cts_balance.tcl`` and
+``flow/cts_repair.tcl``; the base from the rebuild's ``4_2_balance.log`` and ``4_cts.log``)::
 
   Bank leaves: 8
   Clock balance: clk skew 155.3 ps at the slow corner (354.5 to 509.8 ps), 11396 registers on 1397 leaves, target 486.8 ps
@@ -119,6 +119,26 @@ rebuild)::
    * - Bank clock pins on a leaf of their S1 registers
      - 3 of 8 (tree stage)
      - 8 of 8
+
+Global routing of the trial's ``4_cts.odb`` (``flow/global_route.tcl``, 05:11 to 05:44 UTC)::
+
+  Total          7055454        946011           13.41%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 661498 um
+  Timing after repair at global route
+    slow  setup WNS     -0.7 ps  TNS       -0.7 ps  hold WNS     11.7 ps
+    fast  setup WNS    125.3 ps  TNS        0.0 ps  hold WNS      9.9 ps
+
+and of the base (the rebuild's ``5_1_grt.log``)::
+
+  Total          7055436        935838           13.26%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 654925 um
+  Timing after repair at global route
+    slow  setup WNS      0.4 ps  TNS        0.0 ps  hold WNS     18.2 ps
+    fast  setup WNS    132.2 ps  TNS        0.0 ps  hold WNS      9.3 ps
+
+No overflow in either, 1.0% more wire in the trial, and setup 0.7 ps short at SS on one endpoint
+after repair at global route, where the base ended 0.4 ps over; the detailed route and its ECOs
+were not run.
 
 ``tests/check_targets.tcl`` on the trial's ``4_cts.odb`` (placement estimate), notes
 ``macro_clocks``::

@@ -635,3 +635,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
        passes; SIGNOFF PASS (routing and drc among the 28)
      - 10,222
      - ``17_fixed_trunks.rst``
+   * - bank leaves trial (4 threads): S1 registers moved beside their bank's pins, each bank
+       macro and its ``s1_ce`` on a leaf of their own; clock stages and global route only
+     - 2
+     - global route
+     - -0.7 (global route, after repair)
+     - -0.7
+     - +11.7 at SS, +9.9 at FF
+     - 0
+     - 
+     - 
+     - ``19_bank_leaves.rst``

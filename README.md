@@ -111,8 +111,16 @@ Open, in `runs/` (`signoff/pending` lists nothing):
   and write registers. Five of the eight bank clock pins (banks 1, 4, 5, 6 and 7) hang on a buffer of their own
   instead, after the balance chains and the slew repair, and each of those banks has its S1 registers on two
   leaves; their arrivals lie 74 ps before to 85 ps after the mean of those registers at SS (`tests/check_targets.tcl`,
-  notes `macro_clocks`, on the final database). Sign-off's slack passes with them. Meeting it needs the S1
-  registers of each bank on one leaf at the clock stage, and the stages after it run again; that was not tried.
+  notes `macro_clocks`, on the final database). Sign-off's slack passes with them. The cause is the placement:
+  the north banks' S1 registers stood 93 to 173 um from their clock pin, at the far end of the channel from the
+  pins, which face the core's north edge. A trial behind `BANK_LEAVES=1` (`runs/19_bank_leaves.rst`) moves each
+  bank's S1 registers and S1 gate beside its pins after global placement and gives each bank macro and its
+  `s1_ce` a leaf of their own: at the clock stage all eight bank clock pins then share a leaf with their `s1_ce`,
+  at 79.6 ps of skew at SS against 74.1 ps without (placement estimate, limit 80 ps), and global routing has no
+  overflow, 1.0% more wire and setup 0.7 ps short at SS after repair. The stages after global routing, the trunk
+  stages and sign-off have not run with it, so the signed-off flow runs without it. The three mesh macros' clock pins
+  hang on the nearest leaf of their clock in both: no leaf of their input registers has its driver within 20 um,
+  and none of their ungated input registers lies within 15 um of the pin.
 
 ## Building and testing
 
