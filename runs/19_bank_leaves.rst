@@ -36,9 +36,9 @@ registers (``s1_ce``, ``s1_we``, ``s1_addr``) and its S1 clock gate stood:
      - 93 to 173 um
      - on a buffer of its own, 110 ps after its S1 registers at SS (banks 6, 7)
 
-Row N stands flush with the core's north edge, so the pin corner of its banks faces the edge,
-and the placer put their S1 registers with the logic that drives them, in the spine and the
-south band. No leaf can reach both. The tree stage hangs a macro on its input registers' leaf
+Row N stands flush with the core's north edge, so the pin end of its banks' channels lies
+against the edge, and the placer put their S1 registers with the logic that drives them,
+further south. No leaf can reach both. The tree stage hangs a macro on its input registers' leaf
 only where that leaf's driver lies within 20 um, and the leaf slew repair then gives a far macro
 a buffer of its own. The S1 registers also sit on two leaves by construction: ``s1_ce`` on the
 free clock and ``s1_we`` and ``s1_addr`` behind the bank's S1 clock gate, so a macro can share a
@@ -81,46 +81,67 @@ rebuild's own run of the same stages.
    d. The bank leaves of one upper net on a feed buffer of its own beside that net's driver, fed
       from the same net (a copy of the driver, BUFx12f): the bank leaves still came 23 to 32 ps
       after the balance target; skew 81.7 ps.
-   e. The feed a BUFx16f and the bank leaves BUFx12f: the attempt committed behind
-      ``BANK_LEAVES=1``.
+   e. The run meant for the next variant skipped the bank leaf step: the step had gone behind
+      ``BANK_LEAVES=1`` while the run started, and the run did not set it. It therefore measured
+      the corner moves alone, with the tree stage's own rule, which hangs a macro on the leaf of
+      its input registers whose driver lies within 20 um of its pin. With the S1 registers beside
+      the pins, all eight bank macros took such a leaf, and ``tests/check_targets.tcl`` reads each
+      of them on a leaf of its S1 registers at ``4_cts.odb``.
+   f. The corner moves with bank leaves, the feed a BUFx16f and the bank leaves BUFx12f: the code
+      committed behind ``BANK_LEAVES=1``, run under make from ``2_pdn.odb``
+      (``make grt BANK_LEAVES=1 FLOW_BUILD=build/flow_repro NUM_CORES=4``; synthesis and the
+      floorplan stages' stamps found their inputs unchanged). Its placement repeated that of e
+      (HPWL 404,401.9 um).
 
-Result of the last attempt
---------------------------
+Results
+-------
 
-Clock stages (the trial's logs of ``flow/cts.tcl``, ``flow/cts_balance.tcl`` and
-``flow/cts_repair.tcl``; the base from the rebuild's ``4_2_balance.log`` and ``4_cts.log``)::
+Clock stages of f (``build/flow_repro/logs``, ``4_1_tree.log``, ``4_2_balance.log``, ``4_cts.log``)::
 
   Bank leaves: 8
-  Clock balance: clk skew 155.3 ps at the slow corner (354.5 to 509.8 ps), 11396 registers on 1397 leaves, target 486.8 ps
+  Clock balance: clk skew 155.3 ps at the slow corner (354.5 to 509.8 ps), 11396 registers on 1402 leaves, target 483.0 ps
   Timing after repair
-    slow  setup WNS      8.5 ps  TNS        0.0 ps  hold WNS      5.6 ps
-    fast  setup WNS    134.8 ps  TNS        0.0 ps  hold WNS    -20.9 ps
+    slow  setup WNS      8.5 ps  TNS        0.0 ps  hold WNS      5.4 ps
+    fast  setup WNS    134.8 ps  TNS        0.0 ps  hold WNS    -30.5 ps
   Clock clk      slow  11396 registers  latency  430.2 to  509.8 ps  skew   79.6 ps
-  Clock clk      fast  11396 registers  latency  254.6 to  312.1 ps  skew   57.5 ps
+  Clock clk      fast  11396 registers  latency  251.6 to  312.1 ps  skew   60.5 ps
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, after the clock stages
      - Base (rebuild)
-     - Trial
+     - e: corner moves
+     - f: corner moves and bank leaves
    * - Placement HPWL after legalisation
      - 393,720 um
+     - 404,402 um
      - 404,402 um
    * - ``clk`` skew at the registers, SS / FF
      - 74.1 / 57.4 ps
      - 79.6 / 57.5 ps
+     - 79.6 / 60.5 ps
    * - Setup WNS at SS after repair
      - +3.3 ps
+     - +8.5 ps
      - +8.5 ps
    * - Hold WNS at FF after repair (hold is repaired after routing)
      - -13.5 ps
      - -20.9 ps
+     - -30.5 ps
    * - Bank clock pins on a leaf of their S1 registers
      - 3 of 8 (tree stage)
      - 8 of 8
+     - 8 of 8
+   * - Bank clock pin against the mean of its S1 and write registers, SS
+     - -74 to +85 ps (final database)
+     - -56.6 to +35.9 ps
+     - -21.6 to +34.8 ps
 
-Global routing of the trial's ``4_cts.odb`` (``flow/global_route.tcl``, 05:11 to 05:44 UTC)::
+The latest register of e and f is the same, ``u_input_decoder.config_beat[4]`` at 509.8 ps, on a
+tree that differs from the base's; the bank leaves of f arrive before it.
+
+Global routing of e's ``4_cts.odb`` (``flow/global_route.tcl``, 05:11 to 05:44 UTC)::
 
   Total          7055454        946011           13.41%             0 /  0 /  0
   [INFO GRT-0018] Total wirelength: 661498 um
@@ -136,21 +157,21 @@ and of the base (the rebuild's ``5_1_grt.log``)::
     slow  setup WNS      0.4 ps  TNS        0.0 ps  hold WNS     18.2 ps
     fast  setup WNS    132.2 ps  TNS        0.0 ps  hold WNS      9.3 ps
 
-No overflow in either, 1.0% more wire in the trial, and setup 0.7 ps short at SS on one endpoint
-after repair at global route, where the base ended 0.4 ps over; the detailed route and its ECOs
-were not run.
+No overflow in either, 1.0% more wire in e, and setup 0.7 ps short at SS on one endpoint after
+repair at global route, where the base ended 0.4 ps over; the detailed route and its ECOs were
+not run. GLOBAL_ROUTE_F
 
-``tests/check_targets.tcl`` on the trial's ``4_cts.odb`` (placement estimate), notes
+``tests/check_targets.tcl`` on f's ``4_cts.odb`` (placement estimate; 5 passed, 0 failed), notes
 ``macro_clocks``::
 
-  bank 0: slow 419.8 ps against 476.4 ps (-56.6), ... on a leaf of its S1 registers
-  bank 1: slow 494.7 ps against 476.2 ps (+18.5), ... on a leaf of its S1 registers
-  bank 2: slow 484.5 ps against 475.1 ps (+9.4), ... on a leaf of its S1 registers
-  bank 3: slow 480.8 ps against 475.2 ps (+5.6), ... on a leaf of its S1 registers
-  bank 4: slow 511.4 ps against 475.5 ps (+35.9), ... on a leaf of its S1 registers
-  bank 5: slow 510.0 ps against 475.5 ps (+34.5), ... on a leaf of its S1 registers
-  bank 6: slow 506.3 ps against 475.4 ps (+30.9), ... on a leaf of its S1 registers
-  bank 7: slow 505.4 ps against 475.4 ps (+30.0), ... on a leaf of its S1 registers
+  bank 0: slow 472.0 ps against 469.8 ps (+2.2), fast 284.0 ps against 274.3 ps (+9.7) over 266 registers, on a leaf of its S1 registers
+  bank 1: slow 471.0 ps against 469.8 ps (+1.2), fast 283.0 ps against 274.3 ps (+8.7) over 266 registers, on a leaf of its S1 registers
+  bank 2: slow 447.5 ps against 469.1 ps (-21.6), fast 264.2 ps against 273.8 ps (-9.6) over 266 registers, on a leaf of its S1 registers
+  bank 3: slow 449.1 ps against 468.5 ps (-19.4), fast 266.1 ps against 273.5 ps (-7.4) over 266 registers, on a leaf of its S1 registers
+  bank 4: slow 504.3 ps against 469.5 ps (+34.8), fast 312.5 ps against 274.2 ps (+38.3) over 266 registers, on a leaf of its S1 registers
+  bank 5: slow 502.1 ps against 469.6 ps (+32.6), fast 310.5 ps against 274.2 ps (+36.3) over 266 registers, on a leaf of its S1 registers
+  bank 6: slow 495.9 ps against 469.4 ps (+26.5), fast 304.8 ps against 274.2 ps (+30.7) over 266 registers, on a leaf of its S1 registers
+  bank 7: slow 497.1 ps against 469.4 ps (+27.7), fast 305.9 ps against 274.2 ps (+31.7) over 266 registers, on a leaf of its S1 registers
 
 The mean includes the 256 write data registers behind their own gate; against its own ``s1_ce``
 each macro lies within a few picoseconds, since they share the net.
@@ -158,10 +179,10 @@ each macro lies within a few picoseconds, since they share the net.
 Open
 ----
 
-- The trial's skew of 79.6 ps at SS leaves 0.4 ps to the 80 ps target at the clock stage; in the
-  signed-off flow the routed clock repair took the base from 74.1 ps to 70.1 ps, but that was not
-  run here. The latest registers of the trial are ``u_input_decoder.config_beat`` on a tree that
-  differs from the base's, and the north bank leaves, at about 506 to 511 ps.
+- The skew of 79.6 ps at SS in e and f leaves 0.4 ps to the 80 ps target at the clock stage; in
+  the signed-off flow the routed clock repair took the base from 74.1 ps to 70.1 ps, but that was
+  not run here. The north bank macros of f arrive 27 to 35 ps after the mean of their S1 and write
+  registers; the cause was not traced.
 - The stages after the tree (routing, ECOs, the trunk stages and sign-off) have not run with
   ``BANK_LEAVES=1``; the trunk stages' pin lists (``flow/signals_no_access.txt``,
   ``flow/repair_no_access.txt``) name pins of the signed-off database, and a new placement may

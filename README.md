@@ -111,16 +111,19 @@ Open, in `runs/` (`signoff/pending` lists nothing):
   and write registers. Five of the eight bank clock pins (banks 1, 4, 5, 6 and 7) hang on a buffer of their own
   instead, after the balance chains and the slew repair, and each of those banks has its S1 registers on two
   leaves; their arrivals lie 74 ps before to 85 ps after the mean of those registers at SS (`tests/check_targets.tcl`,
-  notes `macro_clocks`, on the final database). Sign-off's slack passes with them. The cause is the placement:
-  the north banks' S1 registers stood 93 to 173 um from their clock pin, at the far end of the channel from the
-  pins, which face the core's north edge. A trial behind `BANK_LEAVES=1` (`runs/19_bank_leaves.rst`) moves each
-  bank's S1 registers and S1 gate beside its pins after global placement and gives each bank macro and its
-  `s1_ce` a leaf of their own: at the clock stage all eight bank clock pins then share a leaf with their `s1_ce`,
-  at 79.6 ps of skew at SS against 74.1 ps without (placement estimate, limit 80 ps), and global routing has no
-  overflow, 1.0% more wire and setup 0.7 ps short at SS after repair. The stages after global routing, the trunk
-  stages and sign-off have not run with it, so the signed-off flow runs without it. The three mesh macros' clock pins
-  hang on the nearest leaf of their clock in both: no leaf of their input registers has its driver within 20 um,
-  and none of their ungated input registers lies within 15 um of the pin.
+  notes `macro_clocks`, on the final database). Sign-off's slack passes with them. The cause is mostly the
+  placement: the north banks' S1 registers stood 93 to 173 um from their clock pin, whose end of the channel lies
+  against the core's north edge, since the placer put them with the logic that drives them; bank 1's stood beside
+  its pins, but on leaves whose drivers lie over 20 um away. A trial behind `BANK_LEAVES=1`
+  (`runs/19_bank_leaves.rst`) moves each bank's S1 registers and S1 gate beside its pins after global placement
+  and gives each bank macro and its `s1_ce` a leaf of their own: at the clock stage all eight bank clock pins then
+  share a leaf with their `s1_ce`, 21.6 ps before to 34.8 ps after the mean of their S1 and write registers, at
+  79.6 ps of skew at SS against 74.1 ps without (placement estimate, limit 80 ps). The moves alone put all eight on
+  a leaf of their S1 registers too, and global routing then has no overflow, 1.0% more wire and setup 0.7 ps short
+  at SS after repair. The stages after global routing, the trunk stages and sign-off have not run with either, so
+  the signed-off flow runs without them. The three mesh macros' clock pins hang on the nearest leaf of their clock
+  in both: no leaf of their input registers has its driver within 20 um, and none of their ungated input registers
+  lies within 15 um of the pin.
 
 ## Building and testing
 
