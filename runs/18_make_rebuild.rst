@@ -43,3 +43,17 @@ The router's markers after each round, and the steps' own counts, repeated those
    * - space steps 5_local4, 5_local5
      - 5 markers and 5 nets without wires; 1 marker
      - 5 markers and 5 nets without wires; 1 marker
+   * - space step 5_local6
+     - 10, 0
+     - 10, 0
+   * - slew ECO of the space steps' database
+     - 1 driver swapped (``wire18806``), setup 10.9 ps, hold 5.3 ps
+     - 1 driver swapped (``wire18806``), setup 10.9 ps, hold 5.3 ps
+   * - fixed trunk repair (``5_local7_fixed.log``)
+     - 344 markers in; 1,076 nets FIXED, 13 ROUTED; 181 nets guided; 97, 97, 97, 25, 25, 0;
+       170 out
+     - 344 markers in; 1,076 nets FIXED, 13 ROUTED; 181 nets guided; 97, 97, 97, 25, 25, 0;
+       170 out
+   * - routed audit of the fixed repair's database
+     - AUDIT PASS
+     - AUDIT PASS

@@ -159,7 +159,21 @@ and of the base (the rebuild's ``5_1_grt.log``)::
 
 No overflow in either, 1.0% more wire in e, and setup 0.7 ps short at SS on one endpoint after
 repair at global route, where the base ended 0.4 ps over; the detailed route and its ECOs were
-not run. GLOBAL_ROUTE_F
+not run.
+
+Global routing of f (``make grt BANK_LEAVES=1``, ``build/flow_repro/logs/5_1_grt.log``)::
+
+  Total          7055452        979412           13.88%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 683858 um
+  Timing at global route
+    slow  setup WNS   -243.3 ps  TNS   -33128.3 ps  hold WNS    -88.5 ps
+    fast  setup WNS    103.1 ps  TNS        0.0 ps  hold WNS   -138.4 ps
+  Timing after repair at global route
+    slow  setup WNS      3.7 ps  TNS        0.0 ps  hold WNS     18.4 ps
+    fast  setup WNS    124.1 ps  TNS        0.0 ps  hold WNS      6.2 ps
+
+No overflow, 4.4% more wire than the base and 3.4% more than e, and setup met after repair. Why
+the bank leaves cost 3.4% of wire over e was not traced.
 
 ``tests/check_targets.tcl`` on f's ``4_cts.odb`` (placement estimate; 5 passed, 0 failed), notes
 ``macro_clocks``::

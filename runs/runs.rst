@@ -639,9 +639,9 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
        macro and its ``s1_ce`` on a leaf of their own; clock stages and global route only
      - 2
      - global route
-     - -0.7 (global route, after repair)
-     - -0.7
-     - +11.7 at SS, +9.9 at FF
+     - +3.7 (global route, after repair; -0.7 with the moves alone)
+     - 0
+     - +18.4 at SS, +6.2 at FF
      - 0
      - 
      - 

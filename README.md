@@ -118,9 +118,9 @@ Open, in `runs/` (`signoff/pending` lists nothing):
   (`runs/19_bank_leaves.rst`) moves each bank's S1 registers and S1 gate beside its pins after global placement
   and gives each bank macro and its `s1_ce` a leaf of their own: at the clock stage all eight bank clock pins then
   share a leaf with their `s1_ce`, 21.6 ps before to 34.8 ps after the mean of their S1 and write registers, at
-  79.6 ps of skew at SS against 74.1 ps without (placement estimate, limit 80 ps). The moves alone put all eight on
-  a leaf of their S1 registers too, and global routing then has no overflow, 1.0% more wire and setup 0.7 ps short
-  at SS after repair. The stages after global routing, the trunk stages and sign-off have not run with either, so
+  79.6 ps of skew at SS against 74.1 ps without (placement estimate, limit 80 ps). Global routing has no overflow, 4.4%
+  more wire and setup met at SS after repair. The moves alone put all eight on a leaf of their S1 registers too,
+  with 1.0% more wire at global routing and setup 0.7 ps short after repair. The stages after global routing, the trunk stages and sign-off have not run with either, so
   the signed-off flow runs without them. The three mesh macros' clock pins hang on the nearest leaf of their clock
   in both: no leaf of their input registers has its driver within 20 um, and none of their ungated input registers
   lies within 15 um of the pin.
