@@ -635,6 +635,17 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
        passes; SIGNOFF PASS (routing and drc among the 28)
      - 10,222
      - ``17_fixed_trunks.rst``
+   * - rebuild under ``make signoff`` from an empty build folder, commit 4547b42
+     - 2
+     - final views
+     - +10.4 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 
+     - every stage's router markers as in runs 16 and 17; audit passes; SIGNOFF PASS, ``record``
+       17 of 17
+     - 10,222
+     - ``18_make_rebuild.rst``
    * - bank leaves trial (4 threads): S1 registers moved beside their bank's pins, each bank
        macro and its ``s1_ce`` on a leaf of their own; clock stages and global route only
      - 2

@@ -36,7 +36,9 @@ ends), followed by the trunk steps of commit `d15f6d1` (`make trunk-local`, `tru
 ran on a database that `make eco-hold` rebuilt at commit `0b905d8`; those after `make trunk-settle`, and the
 final views (the commands of `make finish`), ran by hand with the recipes' commands, so a later `make` runs
 them again. Sign-off figures are from the whole run named above, with `--record`, and are in
-`runs/signoff.csv`. The own checks ran on the same database with that run's parasitics. The records of each
+`runs/signoff.csv`. `make signoff` at commit `4547b42`, on a new machine from an empty build folder, rebuilt
+the whole flow under make in 5 hours 5 minutes, repeating every stage's router markers, and its sign-off run
+passed with its 17 figures equal to these (`record` 17 of 17, `runs/18_make_rebuild.rst`). The own checks ran on the same database with that run's parasitics. The records of each
 pass are in `runs/` (`runs/runs.rst` lists them). The hold ECO's database, the final views up to run 16, was
 signed off on three machines: by two whole runs (`runs/09_routed_clock_repair.rst`, `runs/10_trunk_route.rst`),
 and after rebuilds from an empty build folder, which repeated the router's markers after each pass (route
@@ -77,7 +79,8 @@ checks, skew included; the constraints of both modes; the flow from synthesis th
 with leaf slew repair and balance, global and detailed routing, the routed extraction, the ECO with routed clock
 slew repair, the hold ECO, the trunk steps (`make trunk-local` to `make trunk-fixed`), fill, the final views and
 the GDS, all from `make finish`; `make signoff`, which runs
-the flow, the sign-off command and the project's own checks. In sign-off every check passes in both modes at every corner.
+the flow, the sign-off command and the project's own checks, and which rebuilt the signed-off design from an
+empty build folder (`runs/18_make_rebuild.rst`). In sign-off every check passes in both modes at every corner.
 
 Closed as well: the three manufacturability rules, the trunk rule last. Its history, in the run records: global
 routing with the clock nets held to M6 and M7 left guides and M5 jogs; routing the trunk nets alone with the lower
@@ -92,10 +95,6 @@ with FIXED wires, so that the router judges every rule against them, and routes 
 check names beside them; its database is the signed-off final one (`runs/17_fixed_trunks.rst`).
 
 Open, in `runs/` (`signoff/pending` lists nothing):
-- The stages from `make trunk-local` to `make trunk-fixed` and the final views were last run partly by hand
-  with the recipes' commands, and `flow/trunk_first.tcl` changed after `make trunk-local` ran, so their stamps
-  are missing or stale: a later `make signoff` runs them again (about three hours after the hold ECO, by the
-  times of runs 16 and 17), and that run of the whole chain under make has not been done.
 - Two mutants of sign-off's `mutants` check survive, both in `rtl/ldc_issue_tag.v`, within its bars (29 of 30 and
   19 of 20 caught). Mutant 26 forces `act & row_match` to 1 in the term of `fill_low`, which a k-induction proof of
   the tag module against its mutant (SymbiYosys, outside the repository) found to be 0 in every reachable state of
