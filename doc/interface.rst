@@ -123,6 +123,9 @@ Clocks and resets, 4 pins
      - ``clk``
      - core reset, active low, synchronous
 
+The two clocks may have any ratio and phase. Timing and the throughput figures hold
+at the rated frequencies.
+
 Pixel output, 132 pins
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -328,8 +331,8 @@ interrupt.
   and a cut frame give none.
 * ``status`` and ``irq`` are 0 while the core is in reset. A core reset clears every
   bit of ``status``.
-* Bit 5 (busy) follows the frame in progress in every cycle. The other bits change
-  only with ``irq``.
+* Bit 5 (busy) rises within two ``clk`` cycles of the frame's start and falls in
+  the cycle of its ``irq``. The other bits change only with ``irq``.
 
 Where requests meet
 -------------------
@@ -362,8 +365,10 @@ Shared resources inside the block
        waiting, and status bit 1 is set at the frame's ``irq``.
    * - A tap row from the top to the base plus 31
      - The sample waits until the row is written.
-   * - A tap outside the frame
-     - It takes the border value and sets no flag.
+   * - A tap row outside 0 to H-1, or a tap column outside 0 to W-1
+     - The tap takes the border value. A row outside the frame sets no flag and
+       is not waited for. A row inside it sets a flag only as in the rows above,
+       even when all four tap columns lie outside the frame.
 
 A window error never changes the number of output beats of a frame.
 
@@ -398,6 +403,10 @@ Configuration and frames
        its ``irq`` is lost and status bit 2 may be set at the next one. In both
        cases every beat of the frame reaches ``pix_out`` and no border beat is
        added.
+   * - A frame would start in the cycle in which a core reset reaches the core
+     - Which comes first is free. Either the frame starts and is cut (bit 2 at the
+       next frame), or it does not start and its mesh is dropped after the reset
+       (bit 4). Never both.
 
 Resets
 ~~~~~~
@@ -429,7 +438,10 @@ resets, and the line closer, which the synchronized ``noc_rst_n`` resets.
      - Kept in the FIFOs. After the reset the decoder discards pixel beats up to
        the next beat with ``pix_in_tuser[0]`` set, and the mesh loader discards
        mesh beats up to the next header.
-     - Dropped, together with every beat in the window.
+     - Dropped, together with every beat in the window. After the reset, as after
+       ``rst_n``, the decoder discards pixel beats up to the next frame start and
+       the mesh loader discards mesh beats up to the next header, so a master may
+       restart at a frame start or go on with its frame.
    * - ``pix_out_tvalid`` during the reset
      - A beat that is offered stays offered until its transfer. Beats already in
        the output FIFO are sent, followed by the closing beats.
@@ -448,11 +460,12 @@ resets, and the line closer, which the synchronized ``noc_rst_n`` resets.
    * - First cycle after the reset ends
      - An input beat offered in that cycle is taken as FIFO space allows. The
        first beat with ``pix_in_tuser[0]`` set that the decoder reads after the
-       reset starts the next frame, even if it arrives in that cycle.
-     - ``pix_in_tready`` and ``mesh_in_tready`` stay 0 for a few cycles while both
-       halves of each FIFO leave reset. A beat offered in the first cycle must be
-       held until ``tready``, and it is taken. The first frame start that follows
-       starts a frame.
+       reset is paired by the tag rule, even if it arrives in that cycle.
+     - ``pix_in_tready`` and ``mesh_in_tready`` stay 0 for up to 4 ``clk`` cycles
+       and 3 ``noc_clk`` cycles after the ``noc_clk`` edge that samples the
+       release, while both halves of each FIFO leave reset. A beat offered in the
+       first cycle must be held until ``tready``, and it is taken. The first frame
+       start that follows is paired by the tag rule.
 
 A line is open when at least one of its samples has been packed and its last beat
 has not been written into the output FIFO. If no line is open when a core reset

@@ -55,10 +55,11 @@ Clocks and resets
      - held inactive
      -
 
-Both resets are synchronous. ``rst_n`` is registered once at the pin before it
-reaches the core registers. ``noc_rst_n`` is used directly in the NoC domain and
-reaches the core through a two-flop synchronizer. The core reset is asserted while
-either the registered ``rst_n`` or the synchronized ``noc_rst_n`` is asserted.
+Both resets are synchronous. ``rst_n`` is registered at the pin and again where it
+joins the synchronized ``noc_rst_n``, so the core registers see it two ``clk``
+cycles after the pin samples it. ``noc_rst_n`` is used directly in the NoC domain
+and reaches the core through a two-flop synchronizer. The core reset is asserted
+while either the registered ``rst_n`` or the synchronized ``noc_rst_n`` is asserted.
 Every clock gate is open while its domain's reset is asserted, so that gated
 registers see the reset edge.
 
@@ -146,7 +147,9 @@ ignored). Lane l of a beat is bits 16l+15:16l.
 
 All other bits of beat 0 are ignored. Beats after beat 8+2V, up to
 ``pix_in_tlast``, are ignored. If ``pix_in_tlast`` ends the packet early, the
-coefficients not sent keep their previous values.
+coefficients not sent keep the values last parsed, even from a packet whose frame
+was dropped. Neither reset changes them. After power-up they are undefined until a
+complete packet has been read.
 
 Mesh input
 ~~~~~~~~~~
@@ -165,7 +168,9 @@ first beat in bits 63:0. It gives the number of lines, 0 to 3, by which the wind
 base advances before that output line starts. This is the line-postponing schedule
 of Adaptive Memory Architecture for Real-Time Image Warping (section III.D) in
 absolute form. It is prepared offline together with the mesh. The fields of the last
-grid row and of lines at H and beyond are ignored.
+grid row and of lines at H and beyond are ignored. Bits 63:8 of the header, the
+high half of a row's last point beat when it carries one point, and schedule bits
+above field S-1 are ignored.
 
 The offline tool must find the tap rows of each output line with the rule of section
 Coordinates, its rounding included. Where the tool's rounding puts a row one line
@@ -242,7 +247,8 @@ advance has passed the gather and no bank read of a retired line is still in
 flight.
 
 Each tap sample takes the border value when its row is outside 0 to H-1 or its
-column is outside 0 to W-1. A tap row inside the frame is treated as follows.
+column is outside 0 to W-1. A tap row inside the frame is treated as follows,
+whatever its columns.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +300,9 @@ written into the output FIFO. ``status`` is a register updated in that cycle.
    * - 1
      - overflow: a tap row at base + 32 or above was needed in the frame
    * - 2
-     - abort: a core reset cut a frame before this frame started
+     - abort: a core reset cut a frame before this frame started. A core reset cuts
+       a frame when it reaches the core between the frame's start and its
+       completion, even before any of its samples is packed.
    * - 3
      - a pixel frame was dropped for its tag before this frame started
    * - 4
@@ -310,7 +318,9 @@ Bits 4:0 and 15:8 hold from one ``irq`` to the next. Bit 5 is updated every cycl
 Bits 2 to 4 report the events between the start of the previous frame and the start
 of this one. A drop or an abort always comes before the start of the frame that
 follows it, so each event is reported with exactly one ``irq`` whatever the timing
-of the two streams.
+of the two streams. A core reset discards drops not yet reported. The abort that it
+causes is reported at the next frame that starts, even after further core resets.
+``noc_rst_n`` discards every event not yet reported.
 
 No flag needs to be cleared. At every ``irq``, bits 4:0 and 15:8 are replaced by
 the values of the frame that completed, so a flag is never carried into the status
@@ -365,8 +375,8 @@ channel separates it from its partner. The channel holds both banks' S1 register
 their gather slices, their hold delay cells and the pair's write register. The two
 pairs of a row abut on their pinless edges. The bank array is centred, so every
 channel is within about 90 um of the spine. The side strips hold the configuration
-registers and overflow logic. Soft blockages keep general logic out of the channels
-until the slices are placed.
+registers and overflow logic. The channels carry no placement blockage, so the
+gather slices are placed in them.
 
 Every pin is on the south edge on M5, in the pin order given by the port tables of
 the interface specification. The pin order is generated from the top-level port
