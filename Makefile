@@ -110,4 +110,4 @@ pin-order:
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
--include flow/back.mk ci.mk signoff.mk tests/xprop/xprop.mk tests/targets.mk tests/scan/scan.mk
+-include flow/back.mk ci.mk signoff.mk tests/xprop/xprop.mk tests/targets.mk tests/scan/scan.mk eco/eco.mk

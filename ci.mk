@@ -6,14 +6,15 @@ PIN_ORDER ?= flow/pin_order.txt
 FLOORPLAN_CHECK := env PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB) PIN_ORDER=$(PIN_ORDER) \
                    openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 
-.PHONY: ci ci-bench ci-early check-floorplan check-floorplan-bad
+.PHONY: ci ci-bench ci-eco-bench ci-early check-floorplan check-floorplan-bad
 
 # A step that needs the placed database counts as failed when the flow failed, since a
 # database left from an earlier run would be judged in its place.
 ci:
 	@passed=0; failed=0; placed=1; \
-	for step in ci-bench ci-flow ci-early check-floorplan check-floorplan-bad; do \
-	  if [ $$step != ci-bench ] && [ $$step != ci-flow ] && [ $$placed = 0 ]; then \
+	for step in ci-bench ci-eco-bench eco-tests-before ci-flow ci-early check-floorplan check-floorplan-bad; do \
+	  case $$step in ci-early|check-floorplan*) needs_place=1;; *) needs_place=0;; esac; \
+	  if [ $$needs_place = 1 ] && [ $$placed = 0 ]; then \
 	    echo "CI $$step: not run, the flow failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  start=$$(date +%s); \
@@ -29,6 +30,10 @@ ci:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The RTL ECO's patched RTL and bench (eco/eco.mk), and the patched bench on the frozen RTL.
+ci-eco-bench: eco-src
+	signoff run signoff/twite_ldc_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_eco_ci
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --early $(PLACED_ODB) --out build/signoff_early

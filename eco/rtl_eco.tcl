@@ -1,0 +1,95 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_db $::env(ECO_INPUT)
+apply_settings
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+set tag rtl_eco
+
+proc report_corners {title} {
+  puts "\n$title"
+  foreach corner {slow fast} {
+    puts [format "  %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+}
+
+# PARASITICS
+# The signed-off database's own extraction; new and rerouted nets are estimated from the
+# incremental global route.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+report_corners "Signed-off timing"
+source flow/rule_padding.tcl
+
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+remove_fillers
+set masters_before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+global_route -start_incremental -allow_congestion
+
+set eco_place 1
+source eco/apply_patch.tcl
+
+# PLACEMENT
+# Existing cells are locked, so only the new cells move.
+proc existing {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::masters_before [$inst getName]]} { dict set found $inst [dict get $::masters_before [$inst getName]] }
+  }
+  return $found
+}
+set placed [existing]
+dict for {inst master} $placed { $inst setPlacementStatus LOCKED }
+detailed_placement
+dict for {inst master} $placed { $inst setPlacementStatus PLACED }
+report_corners "After the patch, before repair"
+
+# REPAIR
+set hold_margin 10
+repair_design -slew_margin 10
+repair_timing -setup -hold -hold_margin $hold_margin -verbose
+set locked {}
+dict for {inst master} [existing] {
+  if {[[$inst getMaster] getName] eq $master} { lappend locked $inst }
+}
+puts "RTL ECO: [expr {[dict size $placed] - [llength $locked]}] resized cells free to move in legalization"
+foreach inst $locked { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+report_corners "After repair, before routing"
+
+# Every net whose pins changed or moved loses its wires, so that the router draws it again.
+set rerouted {}
+dict for {name names} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $names} continue
+  set net [$block findNet $name]
+  dict set rerouted $name 1
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "RTL ECO: [dict size $rerouted] nets new or changed, to be routed"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$tag.rpt
+save_stage ${tag}_placed.odb
