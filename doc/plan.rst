@@ -700,3 +700,12 @@ utilization gives a die of 292.032 x 244.080 um and a core of 287.712 x 239.760 
 at (2.16, 2.16), which is 45.69% utilization in steps of the core height grid. A
 later RTL change needs a reason from a report, a review or a failing test, and is
 listed here with that reason.
+
+The RTL change since then is an ECO. Five bench scenarios failed on the frozen RTL,
+each at a port and with legal input: a frame that starts as a cut line's last
+closing beat is written was never closed, a frame start in the cycle in which a
+core reset reaches the core was reported as cut and as dropped, an abort was lost
+to a second core reset, a closing beat carried ``pix_out_tuser``, and the window
+base wrapped past 4095. The mends are ``eco/rtl.patch`` and the scenarios
+``eco/tb.patch``, both frozen at commit ``f5582bd``. The frozen RTL still builds the
+signed-off database, and the ECO puts the mends on it (``eco/eco.mk``).

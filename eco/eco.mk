@@ -7,8 +7,9 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_FLOW := $(ECO_DIR)/flow
-ECO_BASE_DB := $(FLOW_BUILD)/6_final.odb
-ECO_BASE_SPEF := $(FLOW_BUILD)/6_final.spef
+# The routed database that the final views of the signed-off design come from, before fill.
+ECO_BASE_DB := $(FLOW_BUILD)/5_local7_fixed_slew.odb
+ECO_BASE_SPEF := $(FLOW_BUILD)/5_local7_fixed.spef
 ECO_CONFIG := signoff/twite_ldc_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/twite_ldc_eco
 ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/* model/*.py tests/cases/*/* eco/*.patch eco/design_copy.py)) design.json
@@ -46,7 +47,7 @@ eco-cells: eco-synth finish
 	  DUMP_DB=$(ECO_BASE_DB) DUMP_OUT=$(ECO_DIR)/work/base.txt \
 	    $(ECO_OPENROAD) eco/dump_netlist.tcl > $(ECO_LOGS)/dump_base.log 2>&1 && \
 	  python3 eco/rtl_eco.py --liberty $(ECO_LIBERTY) --new $(ECO_DIR)/work/new.txt --db $(ECO_DIR)/work/base.txt \
-	    --expect eco/endpoints.txt --out $(ECO_DIR)/work/cells.txt 2>&1 | tee $(ECO_LOGS)/cells.log)
+	    --expect eco/endpoints.txt --inserted 'port/scan_out\[\d+\]' --out $(ECO_DIR)/work/cells.txt 2>&1 | tee $(ECO_LOGS)/cells.log)
 
 # LAYOUT
 eco-place: eco-cells

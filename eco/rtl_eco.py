@@ -256,6 +256,7 @@ def main():
     parser.add_argument("--new", required=True, help="dump of the resynthesized netlist")
     parser.add_argument("--db", required=True, help="dump of the routed database")
     parser.add_argument("--expect", required=True, help="endpoints expected to change, one per line")
+    parser.add_argument("--inserted", default="", help="endpoints that scan adds after synthesis, as a pattern")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -325,7 +326,10 @@ def main():
 
     zero = np.zeros(WORDS, dtype=np.uint64)
     changed = []
+    inserted = re.compile(arguments.inserted) if arguments.inserted else None
     for key, (inst, pin, net) in sorted(new_ends.items()):
+        if inserted and inserted.fullmatch(key):
+            continue
         new_value = new_values.get(net, zero) if net != "-" else zero
         _, _, db_net = db_ends[key]
         db_value = db_values.get(db_net, zero) if db_net != "-" else zero

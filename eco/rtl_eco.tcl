@@ -68,7 +68,10 @@ dict for {inst master} $placed { $inst setPlacementStatus PLACED }
 report_corners "After the patch, before repair"
 
 # REPAIR
-set hold_margin 10
+# The signed-off database holds 5.3 ps of hold at FF, so a margin of the flow's 10 ps would buffer
+# paths that the patch never reached. The margin here only covers the gap between this extraction
+# and sign-off's.
+set hold_margin 3
 repair_design -slew_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
 set locked {}

@@ -7,10 +7,12 @@ set tag rtl_eco
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # HELD WIRES
-# Every net that kept its wires through the patch is written again as FIXED metal, so the
-# router draws only the new and changed nets and the signed-off wiring, the trunks among it,
-# stays as it was. The router takes a net as FIXED only from its encoded paths, so the wires go
-# out and back in through DEF, as in the fixed trunk repair (flow/trunk_fixed.tcl).
+# The trunk nets are written again as FIXED metal, so the router judges every rule against them
+# but never moves them, and the trunk rule holds as signed off. The router takes a net as FIXED
+# only from its encoded paths, so the wires go out and back in through DEF, as in the fixed trunk
+# repair (flow/trunk_fixed.tcl). Holding every untouched net fixed left shorts at the new cells'
+# pins that the router could not clear.
+source flow/clock_common.tcl
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return none }
@@ -89,17 +91,17 @@ proc rewire {nets type} {
   return $signatures
 }
 
+lassign [clock_tree_nets] trunk_nets leaf_nets
 set held {}
+foreach net $trunk_nets {
+  if {[$net getWire] ne "NULL"} { lappend held $net }
+}
 set open_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    lappend held $net
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
-  }
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
 }
-puts "RTL ECO: [llength $held] nets held, $open_nets nets to route"
+puts "RTL ECO: [llength $trunk_nets] trunk nets, [llength $held] held with their wires, $open_nets nets to route"
 set signatures [rewire $held FIXED]
 
 # DETAILED ROUTE

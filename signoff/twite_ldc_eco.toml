@@ -4,11 +4,12 @@ include = "signoff/twite_ldc.limits.toml"
 design = "$src/design.json"
 patience = 3
 
-# A trial build in another folder is judged with -D flow=FOLDER, and another patched copy of
-# the sources with -D src=FOLDER.
+# A trial build in another folder is judged with -D flow=FOLDER and its start database with
+# -D start=FILE, and another patched copy of the sources with -D src=FOLDER.
 [vars]
 flow = "build/eco/flow"
 src = "build/eco/src"
+start = "build/flow/6_final.odb"
 
 [files]
 synth = "build/eco/synth/results/1_2_yosys.v"
@@ -19,7 +20,7 @@ gds = "$flow/6_final.gds"
 # The ECO adds and removes logic cells only, so the ports, their pins and order, the outline and
 # the clock tree must be those of the signed-off database.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # MODES
