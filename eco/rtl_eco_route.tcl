@@ -105,19 +105,38 @@ puts "RTL ECO: [llength $trunk_nets] trunk nets, [llength $held] held with their
 set signatures [rewire $held FIXED]
 
 # DETAILED ROUTE
-# A pin that the held metal leaves without an access point stops the router (DRT-1231); the net
-# on it loses its wires, stays free and the route runs again.
+# A pin that a new neighbour leaves without an access point stops the router (DRT-1231), even on
+# a net that the patch never touched. That net loses its wires too, and the route runs again.
+proc pin_net {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "RTL ECO: $name is no pin name" }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { error "RTL ECO: no instance $inst_name" }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "RTL ECO: no net on $name" }
+  return [$iterm getNet]
+}
 set no_access {}
+if {[info exists ::env(ECO_NO_ACCESS)]} {
+  foreach name [split [string trim $::env(ECO_NO_ACCESS)]] { if {$name ne ""} { lappend no_access $name } }
+}
 set route_report $reports/${tag}_drc.rpt
 for {set try 1} {1} {incr try} {
+  foreach name $no_access {
+    set net [pin_net $name]
+    if {[dict exists $signatures $net]} { error "RTL ECO: pin $name without access is on held trunk net [$net getName]" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "RTL ECO: [$net getName], the net of $name, loses its wire"
+    }
+  }
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $route_report -verbose 1 } message]
   set log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$try >= 4 || ![llength $pins]} { error "RTL ECO: detailed route failed: $message" }
+  if {$try >= 6 || ![llength $pins]} { error "RTL ECO: detailed route failed: $message" }
   foreach {match name} $pins { lappend no_access $name }
-  error "RTL ECO: pins without access points: [join $no_access {, }]"
+  puts "RTL ECO: detailed route stopped on pins without access points ([join $no_access {, }]); route $try of 6"
 }
 
 # RESTORE

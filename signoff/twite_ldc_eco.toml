@@ -23,6 +23,14 @@ gds = "$flow/6_final.gds"
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
+# ECO TARGETS
+# The mends touch the packer's frame tracking and the window base alone, so the ECO must stay
+# local: the nets that the router draws again are the new cells' and the removed cones' (2,019 in
+# the trial on the hold ECO's database).
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
 # MODES
 [[mode]]
 name = "func"

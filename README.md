@@ -25,6 +25,33 @@ router had not judged against the trunk metal that it held as special wires. The
 keeps the trunk nets as ordinary nets with FIXED wires, so that the router judges every rule against them, and
 routes again the signal nets beside them; its database is the one signed off.
 
+## RTL ECO
+
+Five faults at the ports, in the output packer's frame tracking and first-beat flag and in the window
+base, are mended by `eco/rtl.patch`, with one bench scenario each in `eco/tb.patch`; both are frozen at
+commit `f5582bd` (the specification, section RTL freeze). The frozen RTL and flow still build the
+signed-off database, and `make eco-signoff` puts the mends on it: it applies the patches to a copy
+(`build/eco/src`), synthesizes it, finds the cells by simulating both netlists (`eco/rtl_eco.py`), adds,
+places and routes them on the fixed trunk repair's database (`eco/rtl_eco.tcl`, `eco/rtl_eco_route.tcl`),
+writes the final views in `build/eco/flow`, and runs `signoff run signoff/twite_ldc_eco.toml`, which has
+the same limits and a `[frozen]` table, with the project's own checks. `runs/20_rtl_eco.rst` records the
+work.
+
+**The ECO is not yet signed off.** What ran:
+- The new scenarios fail on the frozen RTL and pass on the patched RTL (`make eco-tests-before`, in CI),
+  and the patched bench passes bench, coverage and mutants (`make ci-eco-bench`, in CI).
+- The ECO's cells applied to the frozen synthesized netlist pass sign-off's `equiv` and `rtl` against the
+  new synthesis and the patched RTL.
+- On the hold ECO's database of a rebuild under make, the ECO found the same 112 changed register inputs,
+  added 492 cells, removed 1,574, and met setup (+21.5 ps at SS) and hold (+6.4 ps at FF) at placement with
+  the flow's extraction. Its route left 5,835 markers after the first round and 220 after the second, and
+  the third stopped on a scan pin without an access point; the route script now frees such a net and
+  routes again, and that second route had not finished.
+
+Open: the ECO on the fixed trunk repair's database, then its sign-off, audit and own checks. The rebuild
+of that database under make was still in its trunk stages when this was written. Until then every figure
+below is the frozen design's.
+
 ## Targets
 
 Figures come from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
@@ -104,6 +131,12 @@ Open, in `runs/` (`signoff/pending` lists nothing):
   no change at the ports. Neither change is visible at the ports within what `doc/interface.rst` specifies, which
   leaves the stall length and first-output latency open, so no test from the specification can catch them, and
   none was added.
+- On the RTL ECO's patched copy, the mutants that survive are 25 and 95 in `rtl/ldc_issue_tag.v` and 30 in
+  the packer's lane load (`sample_index[3]` stuck at 1 in `sample_index == n` of lane 11), within the bars
+  (`runs/20_rtl_eco.rst`); none has a test yet.
+- The interface's throughput table still gives about 3 cycles lost at the start of each output line: 3 were
+  seen on most lines, but 4 on lines whose first sample's taps span two 32-sample words and 0 on lines with
+  no tap row in the frame, so the figure was not made exact.
 - Hold repair adds 10,653 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
 - The plan's clock structure asks that each macro's clock pin hang on the leaf buffer that drives its own S1
@@ -132,7 +165,9 @@ to `build/`. The test command, which CI runs from `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/twite_ldc.toml --only lock,design,bench,coverage,mutants`, the flow through placement
+It runs `signoff run signoff/twite_ldc.toml --only lock,design,bench,coverage,mutants`, the same checks of the
+RTL ECO's patched copy (`signoff/twite_ldc_eco.toml`), the patched bench on the frozen RTL (`make
+eco-tests-before`, which must fail exactly the new runs), the flow through placement
 (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check
 `tests/check_floorplan.tcl` on the placed database and on a damaged copy that it must reject. It ends with a
 line that counts the steps that passed and failed.
@@ -160,7 +195,8 @@ follows with the fixed trunk repair (`flow/trunk_fixed.tcl`), the audit, extract
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | the Verilog of the block, one module per file |
+| `rtl/` | the Verilog of the block, one module per file, as frozen |
+| `eco/` | the RTL ECO: its RTL and bench patches and its scripts |
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model, which writes the test vectors |
 | `constraints/` | the sign-off SDC files of the `func` and `shift` modes |
