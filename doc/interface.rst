@@ -296,7 +296,8 @@ Sizes and margins.
    * - Output samples within a line, while every tap row of the line is resident
      - one per ``clk`` cycle
    * - Cycles lost at the start of each output line
-     - about 3
+     - 3, or 4 when the taps of the line's first sample span two 32-sample words
+       of a row, and none when no tap row of the line lies inside the frame
    * - Sustained output over a frame (``FIGURE output_samples_per_kcycle``)
      - at least 710 per 1,000 ``clk`` cycles
    * - Output beat rate at full speed

@@ -134,9 +134,6 @@ Open, in `runs/` (`signoff/pending` lists nothing):
 - On the RTL ECO's patched copy, the mutants that survive are 25 and 95 in `rtl/ldc_issue_tag.v` and 30 in
   the packer's lane load (`sample_index[3]` stuck at 1 in `sample_index == n` of lane 11), within the bars
   (`runs/20_rtl_eco.rst`); none has a test yet.
-- The interface's throughput table still gives about 3 cycles lost at the start of each output line: 3 were
-  seen on most lines, but 4 on lines whose first sample's taps span two 32-sample words and 0 on lines with
-  no tap row in the frame, so the figure was not made exact.
 - Hold repair adds 10,653 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
 - The plan's clock structure asks that each macro's clock pin hang on the leaf buffer that drives its own S1
