@@ -109,8 +109,11 @@ the rebuild's trunk stages. The third stopped on a pin without an access point::
   [ERROR DRT-1231] Pin u_line_window.tail_entry\[23\]$_DFF_P_/SI does not have access point
 
 That scan input's net was not touched by the patch. The route script now takes the wires off the
-net of such a pin and routes again, up to six times, as the fixed trunk repair does, and a second
-route began with that net free; it had not finished when this record was written.
+net of such a pin and routes again, up to six times, as the fixed trunk repair does. The second
+route, with that net free from the start, ran to the end: 5,835, 220, 130, 3 and 0 markers by round,
+every held trunk wire as it was, and no net with pins but no wire (``rtl_eco.odb``). The router's own
+check of the whole database afterwards lists 180 markers, which were not compared with the same
+check on the database before the ECO.
 
 Not run
 -------

@@ -660,11 +660,11 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
    * - RTL ECO trial on the hold ECO's database of a rebuild: 492 cells added, 1,574 removed,
        2,019 nets routed with the trunk nets FIXED
      - 2
-     - detailed route, third round (stopped by DRT-1231)
+     - detailed route (a second route, after one stopped by DRT-1231)
      - +21.5 (ECO repair, the flow's extraction)
      - 0
      - +18.5 at SS, +6.4 at FF
      - 
-     - 5,835, then 220
+     - 5,835, 220, 130, 3, 0 by round; 180 in the router's own check after
      - 
      - ``20_rtl_eco.rst``

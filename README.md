@@ -45,8 +45,10 @@ work.
 - On the hold ECO's database of a rebuild under make, the ECO found the same 112 changed register inputs,
   added 492 cells, removed 1,574, and met setup (+21.5 ps at SS) and hold (+6.4 ps at FF) at placement with
   the flow's extraction. Its route left 5,835 markers after the first round and 220 after the second, and
-  the third stopped on a scan pin without an access point; the route script now frees such a net and
-  routes again, and that second route had not finished.
+  the third stopped on a scan pin without an access point. The route script now frees such a net and
+  routes again, and its second route ended with no router marker and every trunk wire held as it was
+  (180 markers in the router's own check afterwards, not compared with the base). Extraction, final views
+  and sign-off did not run on it.
 
 Open: the ECO on the fixed trunk repair's database, then its sign-off, audit and own checks. The rebuild
 of that database under make was still in its trunk stages when this was written. Until then every figure
