@@ -32,7 +32,7 @@ eco-src:
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) \
-	  RTL_FILES="$(addprefix $(ECO_SRC)/,$(sort $(notdir $(wildcard rtl/*.v))))"
+	  RTL_FILES="$(addprefix $(ECO_SRC)/rtl/,$(sort $(notdir $(wildcard rtl/*.v))))"
 
 # CELLS
 # The new netlist and the signed-off database are written as text and compared by simulation.
@@ -87,7 +87,7 @@ eco-signoff-run:
 
 eco-xprop:
 	$(MAKE) --no-print-directory xprop XPROP_DIR=$(ECO_DIR)/xprop \
-	  XPROP_RTL="$(addprefix $(ECO_SRC)/,$(sort $(notdir $(wildcard rtl/*.v))))"
+	  XPROP_RTL="$(addprefix $(ECO_SRC)/rtl/,$(sort $(notdir $(wildcard rtl/*.v))))"
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(ECO_DIR)/scan SCAN_ODB=$(ECO_FLOW)/6_final.odb \
