@@ -1,7 +1,8 @@
 # SIGN-OFF
 # The flow runs to GDS, then the sign-off command judges the final database in both modes, and the
-# project's own checks cover what it does not measure. Every step runs even when one before it
-# failed, except those that need a database that the flow did not make.
+# project's own checks cover what it does not measure. The RTL ECO then runs on that database and
+# is judged in turn (eco/eco.mk). Every step runs even when one before it failed, except those that
+# need a database that the flow did not make.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff/twite_ldc
 SIGNOFF_SPEF_SLOW := $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -31,4 +32,4 @@ signoff:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed = 0 ]
+	$(MAKE) --no-print-directory eco-signoff && [ $$failed = 0 ]

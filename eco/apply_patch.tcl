@@ -61,7 +61,8 @@ global_connect
 puts "RTL ECO: [llength $added] cells added, $moved pins moved to new nets"
 
 # Cells left driving nothing go, and so do the cells that then drive nothing, registers, clock
-# gates and macros aside.
+# gates and macros aside. The clock tree's dummy loads (clkload*) drive nothing by design and
+# balance its branches, so no cell with an input on a clock net goes.
 set removed 0
 for {set pass 1} {1} {incr pass} {
   set dead {}
@@ -70,14 +71,19 @@ for {set pass 1} {1} {incr pass} {
     if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|TAP|FILLER|DECAP)} [$master getName]]} continue
     set outputs 0
     set used 0
+    set clocked 0
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {![$iterm isOutputSignal]} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+        continue
+      }
       incr outputs
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
       if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { incr used }
     }
-    if {$outputs && !$used} { lappend dead $inst }
+    if {$outputs && !$used && !$clocked} { lappend dead $inst }
   }
   if {![llength $dead]} break
   foreach inst $dead { odb::dbInst_destroy $inst }

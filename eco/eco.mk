@@ -56,10 +56,13 @@ eco-place: eco-cells
 	  ECO_INPUT=$(ECO_BASE_DB) ECO_SPEF=$(ECO_BASE_SPEF) ECO_PATCH=$(ECO_DIR)/work/cells.txt \
 	    $(ECO_OPENROAD) -threads 8 eco/rtl_eco.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco.log)
 
+# eco/no_access.txt lists the pins that stopped an earlier route with DRT-1231, whose nets are
+# routed again from the start.
 eco-route: eco-place
 	$(call stage,$(ECO_DIR)/route.stamp, \
-	  $(ECO_FLOW)/rtl_eco_placed.odb $(COMMON) eco/rtl_eco_route.tcl,, \
-	  $(ECO_OPENROAD) -threads 8 eco/rtl_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_route.log)
+	  $(ECO_FLOW)/rtl_eco_placed.odb $(COMMON) eco/rtl_eco_route.tcl eco/no_access.txt,, \
+	  ECO_NO_ACCESS="$$(cat eco/no_access.txt)" \
+	    $(ECO_OPENROAD) -threads 8 eco/rtl_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_route.log)
 
 # The routed ECO database is extracted and given the slew ECO of the flow, then the audit of the
 # product's rules, and the final views come from the slew ECO's database.

@@ -52,6 +52,56 @@ global_route -start_incremental -allow_congestion
 set eco_place 1
 source eco/apply_patch.tcl
 
+# LOAD SPLIT
+# The signed-off extraction knows none of the loads that the patch adds to an existing net, so
+# repair sees no slew on it. The core reset, its inverse and a FIFO flag gain 16 to 37 new loads
+# about 75 um from their drivers, which broke the slew limit by up to 150 ps after routing, so the
+# new loads of every such net with eight or more go behind a buffer at their centre.
+set new_cells {}
+foreach inst $added { dict set new_cells [$inst getName] 1 }
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} { set driver $inst; continue }
+    if {[dict exists $new_cells [$inst getName]]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [dict exists $new_cells [$driver getName]] || [llength $loads] < 8} continue
+  dict set split_nets [$net getName] $loads
+}
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+dict for {name loads} $split_nets {
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set x [expr {double($x) / [llength $loads] / $dbu}]
+  set y [expr {double($y) / [llength $loads] / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] \
+    -load_pins $pins -location [list $x $y] -buffer_name eco_split_$split -net_name eco_split_net_$split
+  set buffer NULL
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+    error "RTL ECO: no buffer inserted on $name"
+  }
+  $buffer setPlacementStatus PLACED
+  puts [format "RTL ECO: %d new loads of %s behind %s at (%.1f, %.1f) um" [llength $loads] $name \
+    [$buffer getName] {*}[lmap v [$buffer getLocation] {expr {double($v) / $dbu}}]]
+  incr split
+}
+puts "RTL ECO: $split nets split"
+
 # PLACEMENT
 # Existing cells are locked, so only the new cells move.
 proc existing {} {
