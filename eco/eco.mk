@@ -17,8 +17,11 @@ ECO_OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FLOW_SD
   FLOW_NETLIST=$(ECO_SYNTH)/results/1_2_yosys.v openroad -no_init -no_splash -exit
 ECO_LOGS := $(ECO_FLOW)/logs
 ECO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The ECO runs after the flow, on its own, so its stages take 14 threads. Router results depend on
+# the count, which stays fixed.
+ECO_THREADS := 14
 
-.PHONY: eco-src eco-synth eco-cells eco-place eco-route eco-final eco-signoff eco-signoff-run \
+.PHONY: eco-src eco-synth eco-cells eco-place eco-route eco-repair eco-final eco-signoff eco-signoff-run \
   eco-audit eco-tests-before
 
 # SOURCES
@@ -54,7 +57,7 @@ eco-place: eco-cells
 	$(call stage,$(ECO_DIR)/place.stamp, \
 	  $(ECO_DIR)/work/cells.txt $(ECO_BASE_DB) $(ECO_BASE_SPEF) $(COMMON) eco/rtl_eco.tcl flow/rule_padding.tcl,, \
 	  ECO_INPUT=$(ECO_BASE_DB) ECO_SPEF=$(ECO_BASE_SPEF) ECO_PATCH=$(ECO_DIR)/work/cells.txt \
-	    $(ECO_OPENROAD) -threads 8 eco/rtl_eco.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco.log)
+	    $(ECO_OPENROAD) -threads $(ECO_THREADS) eco/rtl_eco.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco.log)
 
 # eco/no_access.txt lists the pins that stopped an earlier route with DRT-1231, whose nets are
 # routed again from the start.
@@ -62,20 +65,35 @@ eco-route: eco-place
 	$(call stage,$(ECO_DIR)/route.stamp, \
 	  $(ECO_FLOW)/rtl_eco_placed.odb $(COMMON) eco/rtl_eco_route.tcl eco/no_access.txt,, \
 	  ECO_NO_ACCESS="$$(cat eco/no_access.txt)" \
-	    $(ECO_OPENROAD) -threads 8 eco/rtl_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_route.log)
+	    $(ECO_OPENROAD) -threads $(ECO_THREADS) eco/rtl_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_route.log)
 
-# The routed ECO database is extracted and given the slew ECO of the flow, then the audit of the
-# product's rules, and the final views come from the slew ECO's database.
-eco-final: eco-route
+# REPAIR ON THE ROUTED ECO
+# Placement saw no wire on the new nets, so the routed ECO is extracted, its new paths are
+# repaired on that extraction (eco/rtl_eco_repair.tcl), and the changed nets are routed again.
+eco-repair: eco-route
 	$(call stage,$(ECO_DIR)/extract.stamp, \
 	  $(ECO_FLOW)/rtl_eco.odb $(COMMON) flow/extract.tcl,, \
-	  EXTRACT_STAGE=rtl_eco $(ECO_OPENROAD) -threads 8 flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_extract.log)
+	  EXTRACT_STAGE=rtl_eco $(ECO_OPENROAD) -threads $(ECO_THREADS) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_extract.log)
+	$(call stage,$(ECO_DIR)/repair.stamp, \
+	  $(ECO_FLOW)/rtl_eco.odb $(ECO_FLOW)/rtl_eco.spef $(COMMON) eco/rtl_eco_repair.tcl flow/rule_padding.tcl,, \
+	  $(ECO_OPENROAD) -threads $(ECO_THREADS) eco/rtl_eco_repair.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_repair.log)
+	$(call stage,$(ECO_DIR)/fix_route.stamp, \
+	  $(ECO_FLOW)/rtl_eco_fix_placed.odb $(COMMON) eco/rtl_eco_route.tcl eco/no_access.txt,, \
+	  ECO_ROUTE_TAG=rtl_eco_fix ECO_NO_ACCESS="$$(cat eco/no_access.txt)" \
+	    $(ECO_OPENROAD) -threads $(ECO_THREADS) eco/rtl_eco_route.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_fix_route.log)
+
+# The repaired database is extracted and given the slew ECO of the flow, then the audit of the
+# product's rules, and the final views come from the slew ECO's database.
+eco-final: eco-repair
+	$(call stage,$(ECO_DIR)/fix_extract.stamp, \
+	  $(ECO_FLOW)/rtl_eco_fix.odb $(COMMON) flow/extract.tcl,, \
+	  EXTRACT_STAGE=rtl_eco_fix $(ECO_OPENROAD) -threads $(ECO_THREADS) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_fix_extract.log)
 	$(call stage,$(ECO_DIR)/slew.stamp, \
-	  $(ECO_FLOW)/rtl_eco.odb $(ECO_FLOW)/rtl_eco.spef $(COMMON) flow/eco_slew.tcl,, \
-	  SLEW_STAGE=rtl_eco $(ECO_OPENROAD) -threads 2 flow/eco_slew.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_slew.log)
+	  $(ECO_FLOW)/rtl_eco_fix.odb $(ECO_FLOW)/rtl_eco_fix.spef $(COMMON) flow/eco_slew.tcl,, \
+	  SLEW_STAGE=rtl_eco_fix $(ECO_OPENROAD) -threads 2 flow/eco_slew.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_fix_slew.log)
 	$(call stage,$(ECO_DIR)/finish.stamp, \
-	  $(ECO_FLOW)/rtl_eco_slew.odb $(COMMON) flow/finish.tcl,, \
-	  ROUTED_DB=$(ECO_FLOW)/rtl_eco_slew.odb $(ECO_OPENROAD) -threads 8 flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/6_finish.log \
+	  $(ECO_FLOW)/rtl_eco_fix_slew.odb $(COMMON) flow/finish.tcl,, \
+	  ROUTED_DB=$(ECO_FLOW)/rtl_eco_fix_slew.odb $(ECO_OPENROAD) -threads $(ECO_THREADS) flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/6_finish.log \
 	  && FINISH_CORNER=slow $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/6_view_slow.log \
 	  && FINISH_CORNER=fast $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/6_view_fast.log)
 
@@ -97,7 +115,7 @@ eco-scan-shift:
 	  SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt
 
 eco-audit:
-	AUDIT_DB=$(ECO_FLOW)/rtl_eco_slew.odb PADDING_LIST=$(PADDING_LIST) AUDIT_REPORT=$(ECO_FLOW)/audit_report.txt \
+	AUDIT_DB=$(ECO_FLOW)/rtl_eco_fix_slew.odb PADDING_LIST=$(PADDING_LIST) AUDIT_REPORT=$(ECO_FLOW)/audit_report.txt \
 	  $(ECO_OPENROAD) -threads 2 tests/audit_rules.tcl > $(ECO_LOGS)/audit.log 2>&1 \
 	  || { tail -n 30 $(ECO_FLOW)/audit_report.txt; exit 1; }
 	@tail -n 1 $(ECO_FLOW)/audit_report.txt

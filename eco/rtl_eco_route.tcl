@@ -1,9 +1,10 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage rtl_eco_placed.odb
+# ECO_ROUTE_TAG names the pass: TAG_placed.odb in, TAG.odb out.
+set tag [expr {[info exists ::env(ECO_ROUTE_TAG)] ? $::env(ECO_ROUTE_TAG) : "rtl_eco"}]
+open_stage ${tag}_placed.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
-set tag rtl_eco
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # HELD WIRES

@@ -1,0 +1,80 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage rtl_eco.odb
+set block [ord::get_db_block]
+set reports $build_dir/reports
+set tag rtl_eco_fix
+
+proc report_corners {title} {
+  puts "\n$title"
+  foreach corner {slow fast} {
+    puts [format "  %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+}
+
+# PARASITICS
+# Placement timed the new nets without wires, and the nets that gained loads with the wires of
+# the signed-off extraction, so the new register inputs are repaired here on the extraction of
+# the ECO's own routing.
+set spef $build_dir/rtl_eco.spef
+if {![file exists $spef]} { error "RTL ECO repair: no extraction at $spef" }
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_corners "Timing of the ECO's routing"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -violators -corner slow
+source flow/rule_padding.tcl
+
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# REPAIR
+# Flow extraction reads setup 11 ps and FF hold 3 ps better than sign-off on the signed-off
+# database, and the margins cover that. Both lie below that database's own slack (21.5 ps and
+# 8.1 ps), so only the paths that the ECO made are repaired. Existing buffers stay.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst [[$inst getMaster] getName] }
+}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10
+repair_timing -setup -hold -setup_margin 15 -hold_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
+
+set locked {}
+dict for {inst master} $placed {
+  if {[[$inst getMaster] getName] eq $master} { lappend locked $inst }
+}
+puts "RTL ECO repair: [expr {[dict size $placed] - [llength $locked]}] resized cells free to move in legalization"
+foreach inst $locked { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+report_corners "After repair, before routing"
+
+set rerouted 0
+dict for {name names} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $names} continue
+  set net [$block findNet $name]
+  incr rerouted
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "RTL ECO repair: $rerouted nets new or changed, to be routed"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$tag.rpt
+save_stage ${tag}_placed.odb
