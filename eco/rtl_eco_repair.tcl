@@ -42,9 +42,13 @@ proc net_pins {} {
 set pins_before [net_pins]
 
 # REPAIR
-# Flow extraction reads setup 11 ps and FF hold 3 ps better than sign-off on the signed-off
-# database, and the margins cover that. Both lie below that database's own slack (21.5 ps and
-# 8.1 ps), so only the paths that the ECO made are repaired. Existing buffers stay.
+# The new buffers and resized cells lost about 14 ps of setup once routed in the trial on the
+# hold ECO's database, so setup is repaired to 25 ps. The signed-off paths hold 10.4 ps here, and
+# those below 25 ps may be resized too, mostly by a change of threshold voltage, which keeps the
+# footprint. Hold is repaired to 5 ps, just below the signed-off database's 5.3 ps at FF, so only
+# the paths that the ECO made get hold cells. Existing buffers stay. Wire repair took a hold cell
+# (HB1xp67) for a 120 um net, which broke the slew limit after routing, so the hold cells serve
+# hold repair only.
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst [[$inst getMaster] getName] }
@@ -54,8 +58,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 global_route -start_incremental -allow_congestion
+set_dont_use [get_lib_cells HB*]
 repair_design -slew_margin 10
-repair_timing -setup -hold -setup_margin 15 -hold_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
+unset_dont_use [get_lib_cells HB*]
+repair_timing -setup -hold -setup_margin 25 -hold_margin 5 -skip_buffer_removal -skip_gate_cloning -verbose
 
 set locked {}
 dict for {inst master} $placed {
