@@ -75,7 +75,7 @@ eco-repair: eco-route
 	  $(ECO_FLOW)/rtl_eco.odb $(COMMON) flow/extract.tcl,, \
 	  EXTRACT_STAGE=rtl_eco $(ECO_OPENROAD) -threads $(ECO_THREADS) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_extract.log)
 	$(call stage,$(ECO_DIR)/repair.stamp, \
-	  $(ECO_FLOW)/rtl_eco.odb $(ECO_FLOW)/rtl_eco.spef $(COMMON) eco/rtl_eco_repair.tcl flow/rule_padding.tcl,, \
+	  $(ECO_FLOW)/rtl_eco.odb $(ECO_FLOW)/rtl_eco.spef $(ECO_FLOW)/reports/rtl_eco_drc.rpt $(COMMON) eco/rtl_eco_repair.tcl flow/rule_padding.tcl,, \
 	  $(ECO_OPENROAD) -threads $(ECO_THREADS) eco/rtl_eco_repair.tcl 2>&1 | tee $(ECO_LOGS)/rtl_eco_repair.log)
 	$(call stage,$(ECO_DIR)/fix_route.stamp, \
 	  $(ECO_FLOW)/rtl_eco_fix_placed.odb $(COMMON) eco/rtl_eco_route.tcl eco/no_access.txt,, \

@@ -82,5 +82,28 @@ dict for {name names} [net_pins] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "RTL ECO repair: $rerouted nets new or changed, to be routed"
+
+# The first route ended with M2 shorts between new and existing nets among the packed new cells,
+# which its last rounds could not clear. Every signal net that its markers name loses its wire
+# too, so that global routing gives it new guides. Clock nets keep theirs.
+set route_report $reports/rtl_eco_drc.rpt
+if {![file exists $route_report]} { error "RTL ECO repair: no router report at $route_report" }
+set channel [open $route_report]
+set marked {}
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source [split [string trim $sources] " "] {
+    if {![regexp {^net:(.*)$} $source -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "RTL ECO repair: a marker names $name, which is no net" }
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set marked $name 1
+    }
+  }
+}
+close $channel
+puts "RTL ECO repair: [dict size $marked] more nets named by the first route's markers, to be routed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$tag.rpt
 save_stage ${tag}_placed.odb

@@ -120,6 +120,8 @@ set no_access {}
 if {[info exists ::env(ECO_NO_ACCESS)]} {
   foreach name [split [string trim $::env(ECO_NO_ACCESS)]] { if {$name ne ""} { lappend no_access $name } }
 }
+# The router's later rounds stall on about 20 markers of pairs that it cannot rip up, at up to
+# 7 minutes a round, so the route ends after eight rounds as the trial's converged within five.
 set route_report $reports/${tag}_drc.rpt
 for {set try 1} {1} {incr try} {
   foreach name $no_access {
@@ -131,7 +133,7 @@ for {set try 1} {1} {incr try} {
     }
   }
   utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $route_report -verbose 1 } message]
+  set failed [catch { detailed_route -output_drc $route_report -droute_end_iter 8 -verbose 1 } message]
   set log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
