@@ -106,4 +106,17 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "RTL ECO repair: [dict size $marked] more nets named by the first route's markers, to be routed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$tag.rpt
+
+# Incremental global routing guides only the nets whose pins changed, and the detailed router
+# routes no net without guides: 99 of the 251 nets without a wire were left open so. A full global
+# route passes over every net that has a wire and guides the rest.
+global_route -allow_congestion -congestion_report_file $reports/congestion_${tag}_full.rpt
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr open_nets
+  if {![llength [$net getGuides]]} { error "RTL ECO repair: [$net getName] has neither wire nor guides" }
+}
+puts "RTL ECO repair: $open_nets nets without wire, each with guides"
 save_stage ${tag}_placed.odb

@@ -160,3 +160,4 @@ foreach net [$block getNets] {
 drt::check_drc -output_file $reports/${tag}_check_drc.rpt
 puts "RTL ECO: $unrouted nets with pins but no wire"
 save_stage ${tag}.odb
+if {$unrouted} { error "RTL ECO: $unrouted nets left without a wire" }

@@ -668,3 +668,14 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - 5,835, 220, 130, 3, 0 by round; 180 in the router's own check after
      - 
      - ``20_rtl_eco.rst``
+   * - RTL ECO on the signed-off database of the rebuild: 492 cells added, 426 removed, five nets
+       split, 879 nets routed, then a repair on that routing's extraction and a second route
+     - 2
+     - second detailed route (99 nets left without guides and so without wire)
+     - -220.4 after the first route, +25.4 after repair (the flow's extraction)
+     - 0 after repair
+     - +13.4 at SS, +5.4 at FF after repair
+     - 
+     - first route 2,619 to 21 in 9 rounds; second route 756, 24, 9, 0
+     - 
+     - ``21_rtl_eco_signoff.rst``

@@ -9,50 +9,53 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed and filled database of the fixed trunk repair (`build/flow/6_final.odb` written from
-`build/flow/5_local7_fixed_slew.odb`, drawn by `flow/image.tcl` at a width of 700 pixels).
+The picture is the routed and filled database of the frozen design's fixed trunk repair (`build/flow/6_final.odb`
+written from `build/flow/5_local7_fixed_slew.odb`, drawn by `flow/image.tcl` at a width of 700 pixels).
 
-**Sign-off passes, and the project's routed audit passes all three manufacturability rules.** The whole run
-`signoff run signoff/twite_ldc.toml -j 12 --record --out build/signoff/twite_ldc_fixed` on the final database
-ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge), and the routed audit (`tests/audit_rules.tcl`) passes the trunk rule, its double spacing, the padding
-rule and the reserved M7 tracks on the same database (`runs/17_fixed_trunks.rst`). The trunk rule took ten
-attempts. The earlier final database, the hold ECO's, was signed off too but broke the trunk rule with 2,151
-shapes below M6; attempts three to nine (`runs/10_trunk_route.rst` to `runs/16_settle_and_space.rst`) moved the
-trunk nets onto M6 and M7 and routed the signal nets around them, and the ninth reached a database that passes the
-audit, but sign-off's routing and DRC checks failed on spacing below M6 at the trunks' pin access, which the
-router had not judged against the trunk metal that it held as special wires. The tenth (`make trunk-fixed`)
-keeps the trunk nets as ordinary nets with FIXED wires, so that the router judges every rule against them, and
-routes again the signal nets beside them; its database is the one signed off.
+**The frozen design is signed off; the RTL ECO is not yet.** The whole run `signoff run
+signoff/twite_ldc.toml -j 12 --record --out build/signoff/twite_ldc_fixed` on the frozen design's final
+database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge), and the routed audit (`tests/audit_rules.tcl`) passes the trunk rule, its
+double spacing, the padding rule and the reserved M7 tracks on the same database
+(`runs/17_fixed_trunks.rst`). The trunk rule took ten attempts; the tenth (`make trunk-fixed`) keeps the
+trunk nets as ordinary nets with FIXED wires, so that the router judges every rule against them, and
+routes again the signal nets beside them.
 
 ## RTL ECO
 
 Five faults at the ports, in the output packer's frame tracking and first-beat flag and in the window
 base, are mended by `eco/rtl.patch`, with one bench scenario each in `eco/tb.patch`; both are frozen at
 commit `f5582bd` (the specification, section RTL freeze). The frozen RTL and flow still build the
-signed-off database, and `make eco-signoff` puts the mends on it: it applies the patches to a copy
-(`build/eco/src`), synthesizes it, finds the cells by simulating both netlists (`eco/rtl_eco.py`), adds,
-places and routes them on the fixed trunk repair's database (`eco/rtl_eco.tcl`, `eco/rtl_eco_route.tcl`),
-writes the final views in `build/eco/flow`, and runs `signoff run signoff/twite_ldc_eco.toml`, which has
-the same limits and a `[frozen]` table, with the project's own checks. `runs/20_rtl_eco.rst` records the
-work.
+signed-off database of the frozen design, and `make eco-signoff` puts the mends on it. It
+applies the patches to a copy (`build/eco/src`), synthesizes it,
+finds the cells by simulating both netlists (`eco/rtl_eco.py`), and adds, places and routes them on the
+fixed trunk repair's database (`eco/rtl_eco.tcl`, `eco/rtl_eco_route.tcl`). The routed ECO is then
+extracted, its new paths are repaired on that extraction (`eco/rtl_eco_repair.tcl`) and the changed
+nets are routed again, and the final views are written in `build/eco/flow`. `signoff run
+signoff/twite_ldc_eco.toml` judges the result with the same limits, a `[frozen]` table (ports, pins,
+pin order, outline and clock tree as signed off) and a target on rerouted nets, and the project's own
+checks run on it. `runs/20_rtl_eco.rst` and `runs/21_rtl_eco_signoff.rst` record the work.
 
-**The ECO is not yet signed off.** What ran:
+**The ECO is not yet signed off.** What ran (`runs/21_rtl_eco_signoff.rst`):
 - The new scenarios fail on the frozen RTL and pass on the patched RTL (`make eco-tests-before`, in CI),
-  and the patched bench passes bench, coverage and mutants (`make ci-eco-bench`, in CI).
+  and the patched bench passes bench, coverage and mutants (`make ci-eco-bench`, in CI). The four-state
+  reset simulation passes on the patched RTL (`make eco-xprop`, 27 passed).
 - The ECO's cells applied to the frozen synthesized netlist pass sign-off's `equiv` and `rtl` against the
-  new synthesis and the patched RTL.
-- On the hold ECO's database of a rebuild under make, the ECO found the same 112 changed register inputs,
-  added 492 cells, removed 1,574, and met setup (+21.5 ps at SS) and hold (+6.4 ps at FF) at placement with
-  the flow's extraction. Its route left 5,835 markers after the first round and 220 after the second, and
-  the third stopped on a scan pin without an access point. The route script now frees such a net and
-  routes again, and its second route ended with no router marker and every trunk wire held as it was
-  (180 markers in the router's own check afterwards, not compared with the base). Extraction, final views
-  and sign-off did not run on it.
+  new synthesis and the patched RTL (run 20).
+- Trials on the rebuild's hold ECO database found three faults of the ECO scripts, now mended: the
+  dead-cell sweep removed the clock tree's 1,128 dummy loads, the new loads of the core reset nets
+  broke the slew limit, and the new option paths missed setup by 225 ps once routed, since placement
+  saw no wire on the new nets.
+- On the signed-off database (a rebuild under `make finish` at `0316f48`), the ECO found the same 112
+  register inputs and 492 cells, removed 426 dead cells and split five nets. Its first route left 21
+  M2 shorts among the packed new cells after eight rounds; the repair on its extraction took setup
+  from -220.4 ps to +25.4 ps at SS (119 cells resized, 84 of them by threshold voltage) with hold at
+  +5.4 ps at FF; the second route ended with no router marker beyond the signed-off database's own, but
+  left 99 nets open, which incremental global routing had not guided. The repair pass now guides them
+  by a full global route; that change has not run.
 
-Open: the ECO on the fixed trunk repair's database, then its sign-off, audit and own checks. The rebuild
-of that database under make was still in its trunk stages when this was written. Until then every figure
-below is the frozen design's.
+Open: the repair pass and second route again, then the ECO's extraction, final views, sign-off,
+audit and own checks. Until then every figure below is the frozen design's.
 
 ## Targets
 
@@ -124,6 +127,8 @@ with FIXED wires, so that the router judges every rule against them, and routes 
 check names beside them; its database is the signed-off final one (`runs/17_fixed_trunks.rst`).
 
 Open, in `runs/` (`signoff/pending` lists nothing):
+- The RTL ECO is not signed off: its repair pass and second route must run again
+  with the full global route, then its final views, sign-off and own checks (`runs/21_rtl_eco_signoff.rst`).
 - Two mutants of sign-off's `mutants` check survive, both in `rtl/ldc_issue_tag.v`, within its bars (29 of 30 and
   19 of 20 caught). Mutant 26 forces `act & row_match` to 1 in the term of `fill_low`, which a k-induction proof of
   the tag module against its mutant (SymbiYosys, outside the repository) found to be 0 in every reachable state of
@@ -135,7 +140,10 @@ Open, in `runs/` (`signoff/pending` lists nothing):
   none was added.
 - On the RTL ECO's patched copy, the mutants that survive are 25 and 95 in `rtl/ldc_issue_tag.v` and 30 in
   the packer's lane load (`sample_index[3]` stuck at 1 in `sample_index == n` of lane 11), within the bars
-  (`runs/20_rtl_eco.rst`); none has a test yet.
+  (`runs/20_rtl_eco.rst`); none has a test yet. By reading the packer, mutant 30 also loads lane 11 at
+  sample 3, but every beat written after that has had lane 11 loaded again, at sample 11 or by the
+  close's border fill of the lanes at and above the sample index, as long as a line holds a multiple of 16
+  samples, which the specification requires; no proof was run.
 - Hold repair adds 10,653 buffers, most of them on scan inputs, where the direct path from a neighbour's output
   is shorter than the hold time and margins whatever the skew.
 - The plan's clock structure asks that each macro's clock pin hang on the leaf buffer that drives its own S1
@@ -190,7 +198,9 @@ the last markers with every net free (`runs/12_trunks_first.rst` to `runs/14_sam
 `ROUTED_DB=build/flow/5_local6_spaced_slew.odb` takes its database (`runs/16_settle_and_space.rst`; in that run
 the stages after `make trunk-settle` and the final views were run by hand with the recipes' commands). `make trunk-fixed`
 follows with the fixed trunk repair (`flow/trunk_fixed.tcl`), the audit, extraction and slew ECO of its database
-(`runs/17_fixed_trunks.rst`). A stage runs again when the content of its inputs changes.
+(`runs/17_fixed_trunks.rst`). `make eco-final` runs the RTL ECO's stages (`eco-cells`, `eco-place`,
+`eco-route`, `eco-repair`) and writes its final views, and `make eco-signoff` adds its sign-off and own
+checks; `make signoff` ends with it. A stage runs again when the content of its inputs changes.
 
 | Folder | Contents |
 | --- | --- |
