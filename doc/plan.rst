@@ -708,4 +708,6 @@ core reset reaches the core was reported as cut and as dropped, an abort was los
 to a second core reset, a closing beat carried ``pix_out_tuser``, and the window
 base wrapped past 4095. The mends are ``eco/rtl.patch`` and the scenarios
 ``eco/tb.patch``, both frozen at commit ``f5582bd``. The frozen RTL still builds the
-signed-off database, and the ECO puts the mends on it (``eco/eco.mk``).
+signed-off database, and the ECO puts the mends on it (``eco/eco.mk``). The
+ECO's scripts are those of commit ``b1b910c``, whose final database passed
+sign-off (run record ``21_rtl_eco_signoff.rst``).

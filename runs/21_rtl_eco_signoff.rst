@@ -108,13 +108,96 @@ pins changed, so the nets that the repair freed for the markers, and those of ce
 without a change of pins, got none, and the detailed router routes no net without guides. The
 repair pass now runs a full global route after the incremental one, which passes over every net
 with a wire, as the fixed trunk repair does (``flow/trunk_fixed.tcl``), and fails if a net is left
-with neither wire nor guides; the route script now fails on a net left without a wire. Neither
-change has run yet.
+with neither wire nor guides; the route script now fails on a net left without a wire.
+
+Second pass, at commit ``b1b910c``
+----------------------------------
+
+``make eco-final`` ran the ECO again from the first route, since the route script had changed
+(its stamp follows the script's content). The first route repeated its markers round by round
+(2,619 to 21) and left no net without a wire, and the repair repeated its figures (setup -220.4
+to +25.4 ps at SS, 119 cells resized, 84 of them by threshold voltage, 3 buffers for one slew
+miss and 3 to split loads). The full global route then gave guides to every net without a wire::
+
+  RTL ECO repair: 216 nets new or changed, to be routed
+  RTL ECO repair: 34 more nets named by the first route's markers, to be routed
+  RTL ECO repair: 251 nets without wire, each with guides
+
+The second route, on 14 threads with the trunk nets held FIXED, drew the 251 nets in 29 minutes
+with markers 1,340, 85, 41 and 0 by round, and left every held trunk wire as it was::
+
+  RTL ECO: 1089 nets rewired as ROUTED
+  RTL ECO: 0 nets with pins but no wire
+
+Its router check has 175 markers. 169 lie at places of the 170 in the signed-off database's own
+check; the 6 others are five on one M3 line end of
+net ``_00489_`` and one minimum-width marker on M3 of ``eco_net_8``. Sign-off's routing and DRC
+checks pass with them (below).
+
+The extraction of that routing and the slew ECO::
+
+  Slew ECO: 0 pins over the limit at the slow corner before
+  Slew ECO: 0 drivers swapped, 0 pins over the limit after
+  Slew ECO: setup WNS 2.3 ps at the slow corner, hold WNS 5.5 ps at the fast corner
+
+So the repair's 25 ps of setup margin fell to 2.3 ps once routed, about 23 ps, against 14 ps in
+the trial. The final views (fill, GDS, slow and fast timing views, each corner in a session of
+its own) came from ``rtl_eco_fix_slew.odb``. The whole ``make eco-final`` took about 1 hour 35 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/twite_ldc_eco.toml -j 11 --record --out build/signoff/twite_ldc_eco`` on
+``build/eco/flow/6_final.odb``::
+
+  SIGNOFF PASS twite_ldc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+   * - ``slack``
+     - func setup +2.3 ps at SS, +102.3 ps at TT, +143.9 ps at FF; hold +15.4 ps at SS and TT,
+       +5.5 ps at FF; shift setup +402.6 ps at SS, hold as func
+   * - ``frozen``
+     - ports, pins, pin order, outline and clock tree: 0 changes; 504 cells added, 426 removed,
+       45 resized, 2 moved
+   * - ``goals``
+     - 1,422 nets rerouted (at most 3,000); 998 output samples per 1,000 cycles
+   * - ``bench``, ``coverage``, ``mutants``
+     - 10 runs pass; 100% of lines, 99.3% of branches; 28 of 30 mutants, 19 of 20 in control
+       (survivors 25, 30 and 95, as in run 20)
+   * - ``routing``, ``lvs``, ``drc``
+     - 0 of 64,184 signal nets open, 0 shorts, 0 rule breaks; LVS passes; 0 markers beyond the
+       stock classes on 150 of the 750 windows
+   * - ``clocks``
+     - skew 71.0 ps at SS; worst clock pin slew 51.3 ps at TT; port skew 33.5 ps on ``clk``
+   * - ``power``, ``ir``
+     - 95.7 mW; drop 1.28% on VDD, 1.12% on VSS
+   * - ``size``
+     - 48,266 cells at synthesis of the patched RTL
+
+The run wrote its 15 figures to ``runs/signoff.csv`` as ``twite_ldc_eco``.
+
+Own checks on the same databases:
+
+- ``make eco-audit`` (``tests/audit_rules.tcl`` on ``rtl_eco_fix_slew.odb``): AUDIT PASS; 1,089
+  nets above the leaves, 7,686 M7 trunk segments all on track index 2, 19,611 trunk boxes at
+  0.064 um or more from other nets, no shape on a reserved M7 track.
+- ``make eco-scan-shift`` on the ECO's final database: 10 passed, 0 failed, 1,872 cycles shifted
+  on each clock.
+- ``make eco-targets`` with sign-off's parasitics: 5 passed; skew 71.0 ps at SS and 61.3 ps at
+  FF, SLVT 5.4% of 62,953 standard cells, 95.6% of flops behind a clock gate, chains of 1,424 to
+  1,425 flops and the ``noc_clk`` chain of 1,616.
+- ``make eco-xprop`` on the patched RTL: 27 passed, 0 failed.
+
+These ran by hand in the order of ``make eco-signoff``, with ``--record`` added to the sign-off
+run; ``make eco-signoff`` itself did not run as one command.
 
 Not run
 -------
 
-- The repair pass and second route with those changes, and so the ECO's extraction, slew ECO,
-  final views, routed audit, ``signoff run signoff/twite_ldc_eco.toml`` and its own checks on the
-  mended design. The mended design is not signed off.
-- ``make eco-xprop`` ran on the patched RTL: 27 passed, 0 failed.
+- Sign-off's ``drc`` samples 150 of the 750 windows; draws with ``--seed 2`` and ``--seed 3``
+  ran as well (see the README for their result).
+- No rebuild of the ECO from an empty build folder.

@@ -679,3 +679,15 @@ parasitics), unless a column says otherwise. Area is standard-cell area.
      - first route 2,619 to 21 in 9 rounds; second route 756, 24, 9, 0
      - 
      - ``21_rtl_eco_signoff.rst``
+   * - RTL ECO on the signed-off database, again at commit ``b1b910c``: the repair pass guides
+       every net without a wire by a full global route, then the second route, slew ECO, fill
+       and final views
+     - 2
+     - final views
+     - +2.3 (sign-off; +25.4 after repair in the flow's extraction)
+     - 0
+     - +15.4 at SS, +5.5 at FF (sign-off)
+     - 
+     - second route 1,340, 85, 41, 0; routing, LVS and DRC pass; SIGNOFF PASS
+     - 10,229
+     - ``21_rtl_eco_signoff.rst``

@@ -9,17 +9,18 @@ level in ASAP7. The specification is `doc/plan.rst`, the port behaviour `doc/int
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed and filled database of the frozen design's fixed trunk repair (`build/flow/6_final.odb`
-written from `build/flow/5_local7_fixed_slew.odb`, drawn by `flow/image.tcl` at a width of 700 pixels).
+The picture is the routed and filled database of the RTL ECO (`build/eco/flow/6_final.odb`, written from
+`build/eco/flow/rtl_eco_fix_slew.odb` at commit `b1b910c`, drawn by `flow/image.tcl` at a width of 700 pixels).
 
-**The frozen design is signed off; the RTL ECO is not yet.** The whole run `signoff run
-signoff/twite_ldc.toml -j 12 --record --out build/signoff/twite_ldc_fixed` on the frozen design's final
-database ended with SIGNOFF PASS (28 checks passed, and frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge), and the routed audit (`tests/audit_rules.tcl`) passes the trunk rule, its
-double spacing, the padding rule and the reserved M7 tracks on the same database
-(`runs/17_fixed_trunks.rst`). The trunk rule took ten attempts; the tenth (`make trunk-fixed`) keeps the
-trunk nets as ordinary nets with FIXED wires, so that the router judges every rule against them, and
-routes again the signal nets beside them.
+**The design with the RTL ECO is signed off.** The whole run `signoff run signoff/twite_ldc_eco.toml -j 11
+--record --out build/signoff/twite_ldc_eco` on the ECO's final database, built by `make eco-final` at commit
+`b1b910c`, ended with SIGNOFF PASS (29 checks passed, and antenna, rebuilt, levels, faults and record had
+nothing to judge), with the ports, pins, pin order, outline and clock tree unchanged from the frozen design
+(`frozen`). The routed audit of the three manufacturability rules, the scan shift simulation, the target
+checks and the four-state reset simulation pass on it (`runs/21_rtl_eco_signoff.rst`). The frozen design
+underneath, the fixed trunk repair's database, was signed off before (`signoff/twite_ldc.toml`,
+`runs/17_fixed_trunks.rst`); the trunk rule took ten attempts, the tenth (`make trunk-fixed`) keeping the
+trunk nets as ordinary nets with FIXED wires, so that the router judges every rule against them.
 
 ## RTL ECO
 
@@ -36,30 +37,35 @@ signoff/twite_ldc_eco.toml` judges the result with the same limits, a `[frozen]`
 pin order, outline and clock tree as signed off) and a target on rerouted nets, and the project's own
 checks run on it. `runs/20_rtl_eco.rst` and `runs/21_rtl_eco_signoff.rst` record the work.
 
-**The ECO is not yet signed off.** What ran (`runs/21_rtl_eco_signoff.rst`):
+What ran (`runs/21_rtl_eco_signoff.rst`):
 - The new scenarios fail on the frozen RTL and pass on the patched RTL (`make eco-tests-before`, in CI),
   and the patched bench passes bench, coverage and mutants (`make ci-eco-bench`, in CI). The four-state
   reset simulation passes on the patched RTL (`make eco-xprop`, 27 passed).
 - The ECO's cells applied to the frozen synthesized netlist pass sign-off's `equiv` and `rtl` against the
-  new synthesis and the patched RTL (run 20).
-- Trials on the rebuild's hold ECO database found three faults of the ECO scripts, now mended: the
+  new synthesis and the patched RTL (run 20), and so does the ECO's final database (run 21).
+- Trials on the rebuild's hold ECO database found three faults of the ECO scripts, since mended: the
   dead-cell sweep removed the clock tree's 1,128 dummy loads, the new loads of the core reset nets
   broke the slew limit, and the new option paths missed setup by 225 ps once routed, since placement
   saw no wire on the new nets.
-- On the signed-off database (a rebuild under `make finish` at `0316f48`), the ECO found the same 112
-  register inputs and 492 cells, removed 426 dead cells and split five nets. Its first route left 21
-  M2 shorts among the packed new cells after eight rounds; the repair on its extraction took setup
-  from -220.4 ps to +25.4 ps at SS (119 cells resized, 84 of them by threshold voltage) with hold at
-  +5.4 ps at FF; the second route ended with no router marker beyond the signed-off database's own, but
-  left 99 nets open, which incremental global routing had not guided. The repair pass now guides them
-  by a full global route; that change has not run.
-
-Open: the repair pass and second route again, then the ECO's extraction, final views, sign-off,
-audit and own checks. Until then every figure below is the frozen design's.
+- On the signed-off database (a rebuild under `make finish` at `0316f48`), `make eco-final` at `b1b910c`
+  found the same 112 register inputs and 492 cells, removed 426 dead cells and split five nets. Its first
+  route left 21 M2 shorts among the packed new cells after eight rounds. The repair on its extraction took
+  setup from -220.4 ps to +25.4 ps at SS (119 cells resized, 84 of them by threshold voltage) with hold at
+  +5.4 ps at FF, and freed the marked nets; a full global route then guided all 251 nets without a wire.
+  The second route ended with 0 markers and no open net (1,340, 85, 41, 0 by round), and setup read
+  +2.3 ps at SS and hold +5.5 ps at FF after it. 1,422 nets were routed again in all (sign-off's `frozen`,
+  at most 3,000).
+- The whole sign-off, the routed audit, `make eco-scan-shift` and `make eco-targets` ran by hand in the
+  order of `make eco-signoff`; `make eco-signoff` has not run as one command.
 
 ## Targets
 
-Figures come from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
+Figures are the design's with the RTL ECO: the patched RTL and bench of `eco/rtl.patch` and `eco/tb.patch`
+(commit `f5582bd`) and the ECO scripts of commit `b1b910c`, on the frozen design's database, judged by the
+whole sign-off run named above (its figures are the `twite_ldc_eco` rows of `runs/signoff.csv`) and by the own
+checks on the same databases with that run's parasitics (`runs/21_rtl_eco_signoff.rst`). Where a row gives a
+figure of the frozen design, it says so; the frozen design's own figures are in `runs/17_fixed_trunks.rst`
+and the `twite_ldc` rows. The frozen design underneath comes from the RTL of commit `f32ece4`, frozen (see the specification, section RTL freeze), the bench of
 commit `7311584` (`da3b3b5` for gate simulation), and the flow up to the hold ECO of commits `742bf3b` (clock
 stage), `8b1a301` (extraction and ECO), `b9efc9c` (routed clock repair and the hold ECO) and `dd72190` (M7 strap
 ends), followed by the trunk steps of commit `d15f6d1` (`make trunk-local`, `trunk-settle`, `trunk-space`,
@@ -67,10 +73,11 @@ ends), followed by the trunk steps of commit `d15f6d1` (`make trunk-local`, `tru
 (`make trunk-fixed`, `runs/17_fixed_trunks.rst`), all in `build/flow`. The stages from `make trunk-local` on
 ran on a database that `make eco-hold` rebuilt at commit `0b905d8`; those after `make trunk-settle`, and the
 final views (the commands of `make finish`), ran by hand with the recipes' commands, so a later `make` runs
-them again. Sign-off figures are from the whole run named above, with `--record`, and are in
-`runs/signoff.csv`. `make signoff` at commit `4547b42`, on a new machine from an empty build folder, rebuilt
-the whole flow under make in 5 hours 5 minutes, repeating every stage's router markers, and its sign-off run
-passed with its 17 figures equal to these (`record` 17 of 17, `runs/18_make_rebuild.rst`). The own checks ran on the same database with that run's parasitics. The records of each
+them again. The frozen design's sign-off figures are from `signoff run signoff/twite_ldc.toml -j 12 --record
+--out build/signoff/twite_ldc_fixed`, and are the `twite_ldc` rows of `runs/signoff.csv`. `make signoff` at
+commit `4547b42`, on a new machine from an empty build folder, rebuilt the whole flow under make in 5 hours 5
+minutes, repeating every stage's router markers, and its sign-off run passed with its 17 figures equal to the
+frozen design's (`record` 17 of 17, `runs/18_make_rebuild.rst`). The records of each
 pass are in `runs/` (`runs/runs.rst` lists them). The hold ECO's database, the final views up to run 16, was
 signed off on three machines: by two whole runs (`runs/09_routed_clock_repair.rst`, `runs/10_trunk_route.rst`),
 and after rebuilds from an empty build folder, which repeated the router's markers after each pass (route
@@ -80,34 +87,35 @@ of 17 (`runs/16_settle_and_space.rst`).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | at least 710 output samples per 1,000 cycles | 998 | bench `workload` (signoff `bench`) |
-| Bench | every run passes | 8 of 8 runs, 17 scenarios | signoff `bench` |
+| Bench | every run passes | 10 of 10 runs, 22 scenarios | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff `mutants` |
 | Gate simulation | the bench on the synthesised and final netlists | every run passes from three random starts and from all ones, on both netlists | signoff `gatesim` |
-| Cells | about 50,000 | 47,863 at synthesis, 48,243 placed, 62,875 final with 10,653 hold buffers (taps, fill and decap aside) | `runs/09_routed_clock_repair.rst`, `runs/17_fixed_trunks.rst`, `tests/check_targets.tcl` |
-| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +10.4 ps at SS, +154.9 ps at TT, +199.8 ps at FF | signoff `slack` |
-| Hold | 8 ps uncertainty, every corner | +14.8 ps at SS, +14.7 ps at TT, +5.3 ps at FF | signoff `slack` |
-| Shift mode | 100 MHz, hold at every corner | setup +403.3 ps at SS, hold as func | signoff `slack` |
-| Clock skew at `clk` registers | 80 ps | 70.1 ps at SS, 60.4 ps at FF (sign-off's parasitics) | `tests/check_targets.tcl` |
-| NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; skew 29.6 ps at SS after the tree | signoff `slack`, `runs/08_clock_balance.rst` |
+| Cells | about 50,000 | 48,266 at synthesis of the patched RTL, 62,953 final (taps, fill and decap aside); the frozen design had 48,243 placed and 10,653 hold buffers | signoff `size`, `tests/check_targets.tcl`, `runs/09_routed_clock_repair.rst` |
+| Core clock `clk` | 1.0 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +2.3 ps at SS, +102.3 ps at TT, +143.9 ps at FF | signoff `slack` |
+| Hold | 8 ps uncertainty, every corner | +15.4 ps at SS, +15.4 ps at TT, +5.5 ps at FF | signoff `slack` |
+| Shift mode | 100 MHz, hold at every corner | setup +402.6 ps at SS, hold as func | signoff `slack` |
+| Clock skew at `clk` registers | 80 ps | 71.0 ps at SS, 61.3 ps at FF (sign-off's parasitics) | `tests/check_targets.tcl` |
+| NoC clock `noc_clk` | 1.25 ns, asynchronous | met in func; port skew 18.2 ps at SS; skew 29.6 ps at SS after the tree of the frozen design, whose tree the ECO keeps | signoff `slack`, `clocks`, `runs/08_clock_balance.rst` |
 | Port budgets | 500 ps in, 450 ps out, 550 ps status | met in func; in shift at 25% of the period, the output FIFO ports excepted | signoff `slack`, `sdc` |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT | met; worst clock pin 50.7 ps at TT | signoff `electrical`, `clocks` |
-| Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the final database | `tests/check_targets.tcl`, `make scan-shift` |
-| Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um | `tests/check_floorplan.tcl` |
-| Pins | south edge only, in the pin order | 374 pins on M5, all south, in order | `tests/check_floorplan.tcl` |
-| SLVT cells | at most 35% | 5.1% final | `tests/check_targets.tcl` |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | met; worst clock pin 51.3 ps at TT | signoff `electrical`, `clocks` |
+| Scan | eight `clk` chains within 10%, one `noc_clk` chain | 1,424 to 1,425 flops, `noc_clk` chain 1,616; shift simulation passes on the final database | `tests/check_targets.tcl`, `make eco-scan-shift` |
+| Outline | 1.2:1, 46% utilization at the floorplan | 45.69%, die 292.032 x 244.080 um (frozen design; the ECO keeps the outline) | `tests/check_floorplan.tcl`, signoff `frozen` |
+| Pins | south edge only, in the pin order | 374 pins on M5, all south, in order (frozen design; the ECO keeps pins and order) | `tests/check_floorplan.tcl`, signoff `frozen` |
+| SLVT cells | at most 35% | 5.4% final | `tests/check_targets.tcl` |
 | Clock-gated flops | most flops behind a gate | 95.6% | `tests/check_targets.tcl` |
-| Routing | no open, short or rule break | router: 0 markers after the fixed trunk repair; sign-off's routing items and LVS pass | `runs/17_fixed_trunks.rst`, signoff `routing`, `lvs` |
+| Routing | no open, short or rule break | router: 0 markers at the end of the ECO's second route; sign-off: 0 of 64,184 signal nets open, 0 shorts, 0 rule breaks, LVS passes. The router's own full check has 6 markers on M3 beyond the places of the frozen design's 170 | `runs/21_rtl_eco_signoff.rst`, signoff `routing`, `lvs` |
 | DRC | no class of error beyond a stock block's | 0 markers beyond a stock block's classes on 150 of the 750 windows, and on another 150 (`--seed 2`) | signoff `drc` |
-| Power and static IR drop | 2.5% per rail | 95.6 mW; drop 1.28% on VDD, 1.12% on VSS | signoff `power`, `ir` |
-| Manufacturability rules | trunks on M6/M7 at minimum width and double spacing, padding, reserved M7 tracks | pass: every trunk net on M6 and M7 apart from its pin access (1,089 nets), 19,611 trunk boxes at 0.064 um or more from other nets, every M7 trunk segment on track index 2, no shape on a reserved M7 track; the padding list names no master | `tests/audit_rules.tcl`, `runs/17_fixed_trunks.rst` |
+| Power and static IR drop | 2.5% per rail | 95.7 mW; drop 1.28% on VDD, 1.12% on VSS | signoff `power`, `ir` |
+| Manufacturability rules | trunks on M6/M7 at minimum width and double spacing, padding, reserved M7 tracks | pass: every trunk net on M6 and M7 apart from its pin access (1,089 nets), 19,611 trunk boxes at 0.064 um or more from other nets, every M7 trunk segment on track index 2, no shape on a reserved M7 track; the padding list names no master | `tests/audit_rules.tcl` (`make eco-audit`), `runs/21_rtl_eco_signoff.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review table; the RTL, frozen at `f32ece4`; the reference
 model and its vectors; the self-checking bench with coverage and mutants in CI; the four-state reset simulation
 (`make xprop`); the gate-level scan shift simulation on the final database (`make scan-shift`); the own target
-checks, skew included; the constraints of both modes; the flow from synthesis through placement, the clock stage
+checks, skew included; the RTL ECO of five port faults on the signed-off database, signed off with its own
+checks (`make eco-final`, `runs/21_rtl_eco_signoff.rst`); the constraints of both modes; the flow from synthesis through placement, the clock stage
 with leaf slew repair and balance, global and detailed routing, the routed extraction, the ECO with routed clock
 slew repair, the hold ECO, the trunk steps (`make trunk-local` to `make trunk-fixed`), fill, the final views and
 the GDS, all from `make finish`; `make signoff`, which runs
@@ -127,9 +135,12 @@ with FIXED wires, so that the router judges every rule against them, and routes 
 check names beside them; its database is the signed-off final one (`runs/17_fixed_trunks.rst`).
 
 Open, in `runs/` (`signoff/pending` lists nothing):
-- The RTL ECO is not signed off: its repair pass and second route must run again
-  with the full global route, then its final views, sign-off and own checks (`runs/21_rtl_eco_signoff.rst`).
-- Two mutants of sign-off's `mutants` check survive, both in `rtl/ldc_issue_tag.v`, within its bars (29 of 30 and
+- The RTL ECO's setup slack is +2.3 ps at SS: its repair left 25.4 ps before the second route, which lost
+  about 23 ps. The frozen design had +10.4 ps. The ECO has not been rebuilt from an empty build folder, and
+  `make eco-signoff` has not run as one command (its steps ran by hand, `runs/21_rtl_eco_signoff.rst`).
+- The ECO's router check has 6 markers beyond the places of the frozen design's 170 (five on one M3 line end
+  of net `_00489_`, one minimum width on `eco_net_8`); sign-off's routing, LVS and DRC pass with them.
+- On the frozen RTL, two mutants of sign-off's `mutants` check survive, both in `rtl/ldc_issue_tag.v`, within its bars (29 of 30 and
   19 of 20 caught). Mutant 26 forces `act & row_match` to 1 in the term of `fill_low`, which a k-induction proof of
   the tag module against its mutant (SymbiYosys, outside the repository) found to be 0 in every reachable state of
   the original, so the mutant adds at most one early read of bank 2 a frame, whose data the restart's own reads
