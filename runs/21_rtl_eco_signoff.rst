@@ -198,6 +198,8 @@ run; ``make eco-signoff`` itself did not run as one command.
 Not run
 -------
 
-- Sign-off's ``drc`` samples 150 of the 750 windows; draws with ``--seed 2`` and ``--seed 3``
-  ran as well (see the README for their result).
+- Sign-off's ``drc`` samples 150 of the 750 windows. Two more draws of 150, which may overlap
+  the first, ``signoff run signoff/twite_ldc_eco.toml --only drc --seed 2`` and ``--seed 3``, each
+  in its own ``--out``, passed (3 of 3 items each; 60,455 and 60,505 markers in the stock classes,
+  not judged). No run covered all 750 windows.
 - No rebuild of the ECO from an empty build folder.

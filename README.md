@@ -105,7 +105,7 @@ of 17 (`runs/16_settle_and_space.rst`).
 | SLVT cells | at most 35% | 5.4% final | `tests/check_targets.tcl` |
 | Clock-gated flops | most flops behind a gate | 95.6% | `tests/check_targets.tcl` |
 | Routing | no open, short or rule break | router: 0 markers at the end of the ECO's second route; sign-off: 0 of 64,184 signal nets open, 0 shorts, 0 rule breaks, LVS passes. The router's own full check has 6 markers on M3 beyond the places of the frozen design's 170 | `runs/21_rtl_eco_signoff.rst`, signoff `routing`, `lvs` |
-| DRC | no class of error beyond a stock block's | 0 markers beyond a stock block's classes on 150 of the 750 windows, and on another 150 (`--seed 2`) | signoff `drc` |
+| DRC | no class of error beyond a stock block's | 0 markers beyond a stock block's classes on 150 of the 750 windows, and on two other draws of 150 (`--only drc --seed 2` and `--seed 3`) | signoff `drc` |
 | Power and static IR drop | 2.5% per rail | 95.7 mW; drop 1.28% on VDD, 1.12% on VSS | signoff `power`, `ir` |
 | Manufacturability rules | trunks on M6/M7 at minimum width and double spacing, padding, reserved M7 tracks | pass: every trunk net on M6 and M7 apart from its pin access (1,089 nets), 19,611 trunk boxes at 0.064 um or more from other nets, every M7 trunk segment on track index 2, no shape on a reserved M7 track; the padding list names no master | `tests/audit_rules.tcl` (`make eco-audit`), `runs/21_rtl_eco_signoff.rst` |
 
