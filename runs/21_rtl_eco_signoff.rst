@@ -192,8 +192,20 @@ Own checks on the same databases:
   1,425 flops and the ``noc_clk`` chain of 1,616.
 - ``make eco-xprop`` on the patched RTL: 27 passed, 0 failed.
 
-These ran by hand in the order of ``make eco-signoff``, with ``--record`` added to the sign-off
-run; ``make eco-signoff`` itself did not run as one command.
+These ran by hand first, with ``--record`` added to the sign-off run. Then ``make eco-signoff
+SIGNOFF_JOBS=12`` ran as one command on the same build folder; every ECO stage found its inputs
+unchanged::
+
+  SIGNOFF eco-final: passed in 16 s
+  SIGNOFF PASS twite_ldc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF eco-signoff-run: passed in 2110 s
+  SIGNOFF eco-xprop: passed in 9 s
+  SIGNOFF eco-scan-shift: passed in 684 s
+  SIGNOFF eco-audit: passed in 220 s
+  SIGNOFF eco-targets: passed in 161 s
+  6 passed, 0 failed
+
+Its ``record`` check passed 17 of 17 items against the figures that the first run wrote.
 
 Not run
 -------

@@ -55,8 +55,10 @@ What ran (`runs/21_rtl_eco_signoff.rst`):
   The second route ended with 0 markers and no open net (1,340, 85, 41, 0 by round), and setup read
   +2.3 ps at SS and hold +5.5 ps at FF after it. 1,422 nets were routed again in all (sign-off's `frozen`,
   at most 3,000).
-- The whole sign-off, the routed audit, `make eco-scan-shift` and `make eco-targets` ran by hand in the
-  order of `make eco-signoff`; `make eco-signoff` has not run as one command.
+- The whole sign-off with `--record`, the routed audit, `make eco-scan-shift` and `make eco-targets` ran
+  by hand first. `make eco-signoff SIGNOFF_JOBS=12` then ran as one command on the same build: every ECO
+  stage's inputs unchanged, SIGNOFF PASS (30 passed, `record` 17 of 17 against the recorded figures), and
+  xprop, scan shift, audit and targets passed (6 passed, 0 failed).
 
 ## Targets
 
@@ -136,8 +138,8 @@ check names beside them; its database is the signed-off final one (`runs/17_fixe
 
 Open, in `runs/` (`signoff/pending` lists nothing):
 - The RTL ECO's setup slack is +2.3 ps at SS: its repair left 25.4 ps before the second route, which lost
-  about 23 ps. The frozen design had +10.4 ps. The ECO has not been rebuilt from an empty build folder, and
-  `make eco-signoff` has not run as one command (its steps ran by hand, `runs/21_rtl_eco_signoff.rst`).
+  about 23 ps. The frozen design had +10.4 ps. The ECO has not been rebuilt from an empty build folder
+  (`runs/21_rtl_eco_signoff.rst`).
 - The ECO's router check has 6 markers beyond the places of the frozen design's 170 (five on one M3 line end
   of net `_00489_`, one minimum width on `eco_net_8`); sign-off's routing, LVS and DRC pass with them.
 - On the frozen RTL, two mutants of sign-off's `mutants` check survive, both in `rtl/ldc_issue_tag.v`, within its bars (29 of 30 and
